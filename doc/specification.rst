@@ -1,0 +1,266 @@
+============================
+Ushba-PVF block specification
+============================
+
+.. ===========================================================================
+.. specification.rst  function, clocks, resets, budgets, floorplan
+.. ===========================================================================
+
+1. Design
+=========
+
+Ushba-PVF finds the primary vertex of each collision event in the
+track-trigger correlator chip. Tracks enter on the west edge, one 96-bit word
+per clock. A spine at the top level routes each track by its phi sector to
+one of eight identical sector partitions. Each partition computes a track
+weight with a small int8 network and adds it into a 256-bin z0 histogram. The
+spine sums the eight histograms, convolves the sum with a three-tap kernel
+and takes the argmax as the vertex. It broadcasts the vertex back, each
+partition scores its tracks with an association network, and the spine
+merges the scores onto the east edge behind a vertex word.
+
+The design is built in ASAP7 as two levels. The partition ``pvf_sector`` is
+hardened once and placed eight times as ``u_sector_0`` to ``u_sector_7``.
+The top ``pvf_top`` holds the spine logic, the clock multiplier ``u_pll``
+(cell ``pvf_pll``, a black box) and the partitions. Sectors 0 to 3 form the
+north row from west to east, and sectors 4 to 7 the south row.
+
+The main figures are given in the following table.
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+Main clock ``clk``             1.0821 GHz (0.9241 ns), 40.079 MHz x 27
+Event frame                    486 clocks (18 bunch crossings)
+Tracks per event               468 at most, one per clock
+Tracks per partition           64 at most per event
+Weight engine                  ``N_MAC`` multipliers, 8 or 12
+Association engine             10 or 14 multipliers
+Memories                       24, three per partition
+============================== ==============================================
+
+Ports, word formats and the ring map are given in the interface document
+(Ushba-PVF interface and register map).
+
+2. Function
+===========
+
+2.1 Track routing
+-----------------
+
+The spine registers each track word at the west pins and forms the feature
+word. The sector is ``s = phi[11:9]``. The router counts, for each partition,
+the tracks that it has taken in the current event. A track goes to partition
+s if that partition holds fewer than 64 tracks of the event. Otherwise it
+goes to the first of partitions s+1, s+2 to s+7 (modulo 8) that holds fewer
+than 64, and bit s of the event's ``spill`` field is set. If all eight hold
+64, the track is dropped, ``drop`` is set and ``drop_count`` counts it.
+
+The track index is the number of tracks accepted earlier in the same event,
+so it runs from 0 to 511 in arrival order. The histogram bin is
+``{~z0[11], z0[10:4]}``, which puts the most negative z0 in bin 0 and z0 = 0
+at the bottom of bin 128.
+
+2.2 Weight network
+------------------
+
+Each partition computes an unsigned 8-bit weight for every track from its
+features ``x0 = f0``, ``x1 = f1`` and ``x2 = f2`` (int8). With the
+coefficients of section 3.3 of the interface document, all in signed
+arithmetic:
+
+.. code-block:: text
+
+   a[j]   = 64 * wgt_b1[j] + sum over i of wgt_w1[j][i] * x[i]      (j = 0..7)
+   h[j]   = min(max(a[j], 0) >> 6, 255)
+   a_out  = 128 * wgt_b2 + sum over j of wgt_w2[j] * h[j]
+   weight = min(max(a_out, 0) >> 7, 255)
+
+Shifts are arithmetic and apply to non-negative values only, so they are
+exact floor divisions. With the defaults every weight is 1, and the
+histogram counts tracks.
+
+2.3 Histogram
+-------------
+
+Each partition adds each track's weight into bin ``bin`` of the histogram of
+the track's event, as an unsigned 16-bit sum (64 tracks of weight 255 give at
+most 16,320, so no sum overflows). Two memories of 64 words hold the
+histograms of alternate events of the partition, four bins a word.
+
+The spine adds the eight partition histograms into ``S[b]`` (18 bits) for
+b = 0 to 255, and convolves:
+
+.. code-block:: text
+
+   C[b] = kern_0 * S[b-1] + kern_1 * S[b] + kern_2 * S[b+1],   S[-1] = S[256] = 0
+
+The vertex bin is the lowest b at which ``C[b]`` is largest, so an all-zero
+histogram gives bin 0. ``peak`` is ``C[bin]``, ``vz0`` is
+``{~bin[7], bin[6:0], 4'b1000}`` and ``found`` is ``peak >= peak_min``.
+
+2.4 Association network
+-----------------------
+
+Each partition scores each of its tracks of the event with inputs
+``x0 = f0``, ``x1 = f1``, ``x2 = f2`` and ``x3 = d``, where
+``d = min(|z0 - vz0|, 127)`` in signed arithmetic. The network has the same
+form as the weight network, with the ``asc_`` coefficients and four inputs.
+Its output is ``score``, and ``flag`` is ``score >= score_min``.
+
+2.5 Event flow
+--------------
+
+A partition writes each feature word into its feature memory at address
+``{half, count}``, where ``half`` is the parity of the partition's event
+number and ``count`` the number of its tracks in the event so far. The
+weight engine reads the words back in write order, or takes a word straight
+from the input register when it is idle, and the histogram unit adds the
+weight by read-modify-write. An event's updates start only after that
+event's histogram memory has been streamed and cleared. When every track of
+the event has been added, ``hist_ready`` rises.
+
+When every partition is ready and the previous stream has ended, the spine
+starts the stream, and every partition reads its memory out, one word per
+clock, writing zero behind each read. A west tree adds sectors 0, 1, 4 and 5
+and an east tree sectors 2, 3, 6 and 7, and a final adder east of the PLL
+joins them. The convolution and a pipelined argmax follow.
+
+The vertex word and the broadcast of an event wait until the last score of
+the previous event has been merged, so each partition scores one event at a
+time. Each partition reads its tracks of the event in write order, scores
+them, and sends one score word for each, then ``score_last``. The spine
+merges the eight streams onto four east lanes and adds the partition number.
+
+The ingress never overwrites a feature word that either engine has not yet
+read. A track that would is dropped and counted in ``guard_count``. Under
+the frame rule of the interface document this cannot happen: the worst burst
+(64 tracks of one partition in the last 64 clocks of a frame, then a full
+event) stays clear of it.
+
+2.6 Throughput and latency
+--------------------------
+
+Each partition needs at most 64 tracks x 4 clocks = 256 clocks of either
+engine per event with ``N_MAC`` = 8, and 192 with ``N_MAC`` = 12, against a
+frame of 486. The feature memory's read port serves the two engines on
+alternate clocks.
+
+The latency budget counts from the clock in which the last track word (with
+``trk_last``) is at the west pins, with idle engines. It is given in the
+following table.
+
+========================================================= ========== ===========
+Stage                                                     N_MAC = 8  N_MAC = 12
+========================================================= ========== ===========
+Ingress, feature extraction, sector decode                2          2
+Spine transport to the partition                          2          2
+Partition input register and memory bypass                1          1
+Weight engine including adder tree                        7          6
+Histogram read-modify-write                               4          4
+Ready and start handshake                                 4          4
+Histogram stream, 64 words and two registers              66         66
+Transport back, half sums and final sum                   3          3
+Convolution and argmax                                    4          4
+Vertex word to the east pins                              2          2
+**Vertex word (limit 100)**                               **95**     **94**
+Vertex broadcast from the argmax to the partitions        2          2
+Association of 64 tracks                                  256        192
+Association pipeline, score register, merge, east pins    12         12
+**Last result (limit 370)**                               **363**    **298**
+========================================================= ========== ===========
+
+A stage that needs more clocks than the table must take them from another
+stage of the same path, not from the limit.
+
+3. Coefficient epochs
+=====================
+
+Every event carries a one-bit coefficient epoch. An accepted coefficient
+update toggles ``ring_epoch`` in the ring domain. The top synchronizes it
+into the core domain once, and the router gives the new epoch to the next
+event that starts. The epoch travels in the feature word, on every
+``trk_last`` and with the vertex broadcast.
+
+Each unit loads its shadow bank from its segment's update register when it
+begins the first event whose epoch differs from the one it holds: the weight
+engine at the event's first track or its ``trk_last``, the vertex finder
+(kernel and ``peak_min``) at the event's stream, and the association engine
+at the event's vertex broadcast. So every event uses one coefficient set
+throughout. Each partition also synchronizes its own ``ring_update`` pulse,
+and a unit that meets a new epoch before its own synchronizer has seen the
+update waits for it. While the core reset is held, every shadow bank loads
+from its update register in every clock, every unit's loaded epoch follows
+its own synchronized update epoch, and the router's epoch follows the
+synchronized ring epoch, so no event after the reset sees a spurious new
+epoch.
+
+The loader applies an update only after the status shows every unit on the
+previous epoch, and the top refuses an update that comes earlier (interface
+document, section 3.4).
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are given in the following table. ``clk``, ``clk_ring`` and
+``clk_scan`` are asynchronous to each other.
+
+============ ==================================== =========== ======== ==============================
+Clock        Source                               Period      Mode     Reaches
+============ ==================================== =========== ======== ==============================
+``clk_ref``  port near the PLL                    24.951 ns   func     the PLL reference only
+``clk``      ``u_pll/clk_out``, ``clk_ref`` x 27  0.9242 ns   func     spine, partitions, memories
+``clk_ring`` port, west edge                      20 ns       func     configuration ring
+``clk_scan`` port, west edge                      10 ns       shift    every register
+============ ==================================== =========== ======== ==============================
+
+Two clock muxes at the top select ``clk_scan`` for both ``clk`` and
+``clk_ring`` when ``test_mode`` is 1, so the PLL is bypassed in shift.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain. Both
+are asynchronous active-low ports, synchronized at the top in their own
+domain and distributed as synchronous resets, registered again in every
+partition. The core reset is also held while the synchronized PLL lock flag
+is low. A counter on ``clk`` stretches every core reset, whatever its cause,
+to 96 clocks after the last clock in which ``rst_n`` or lock was seen low, so
+a short loss of lock still completes the zero sweep.
+
+The minimum lengths are given in the following table.
+
+============== ======== ====================================================
+Reset          Minimum  Covers
+============== ======== ====================================================
+``rst_n``      100 ns   synchronizer (3 clocks); the stretch covers the rest
+``rst_ring_n`` 100 ns   synchronizer and distribution, 5 ring clocks
+Both together  100 ns   overlap needed to return the update registers and
+                        PLL settings to their defaults
+============== ======== ====================================================
+
+A core reset alone drops the events in flight. Every partition writes zeros
+to all 64 words of both histogram memories in parallel while its reset is
+held, and keeps ``hist_ready`` low until that ends. Partitions ignore tracks
+while in reset. After a core reset the router discards words up to and
+including the next ``trk_last``, so a partial event is never processed, and
+the source should follow a core reset with an empty event. Coefficients
+already loaded stay valid.
+
+A ring reset alone returns the ring shift registers to their defaults and
+clears the refused flags. The update registers, the PLL settings and the
+core are unaffected. Only both resets together return the update registers
+and the PLL settings to their defaults.
+
+The bring-up order is ring reset release, PLL settings (``ring_update`` with
+the core in reset), lock, core reset release, coefficients, then events.
+
+4.3 Modes
+---------
+
+``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1
+and ``scan_en`` 1, with every chain shifting at 100 MHz. In test mode the
+memory write enables are held off. Leaving shift requires both resets.
