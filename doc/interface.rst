@@ -84,7 +84,9 @@ and ``trk_valid`` low is an empty event, and its ``trk_data`` is not read.
 The source sends at most one event in each frame of 486 clocks, and all
 words of an event, from the first to the one with ``trk_last``, fall within
 that frame. Words may come in any pattern within the frame. A frame may hold
-no event.
+no event. An event of more than 486 words lies outside normal operation. The
+design accepts it, provided that no other event starts in the frame in which
+it ends.
 
 1.3 Result stream
 -----------------

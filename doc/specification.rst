@@ -264,3 +264,113 @@ the core in reset), lock, core reset release, coefficients, then events.
 ``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1
 and ``scan_en`` 1, with every chain shifting at 100 MHz. In test mode the
 memory write enables are held off. Leaving shift requires both resets.
+
+5. Partition budgets
+====================
+
+Both levels are constrained from one table of partition port budgets, so
+that a boundary path fits in one period whichever level it is closed at.
+The budgets count from the mean clock arrival at the partition's registers
+and hold for every one of the eight positions, in R0 and in MX. They are
+given in the following table.
+
+=================================================== ========= ========= ===================
+Ports                                               Max       Min       Clock
+=================================================== ========= ========= ===================
+``trk_*``, ``hist_start``, ``vtx_*``, ``rst_n`` in  550 ps    60 ps     ``clk``
+``hist_*``, ``score_*`` out                         500 ps    0 ps      ``clk``
+``ring_*``, ``rst_ring_n``                          8 ns pin  0         ``clk_ring``
+``scan_in``, ``scan_out``                           3 ns pin  0         ``clk_scan`` (shift)
+=================================================== ========= ========= ===================
+
+An input leaves a spine register and reaches the partition pin within
+550 ps, which covers the register's clock-to-output delay and up to about
+250 um of buffered wire. Inside the partition, 924 - 550 - 28 = 346 ps
+remain from the pin to the input register beside it. An output leaves a
+partition register and reaches the pin within 924 - 500 - 28 = 396 ps, and
+the spine has 500 ps from the pin to its first register, which takes the
+histogram and score streams straight into registers before any adder. The
+minimum of 60 ps is the fastest spine launch at FF, so the partition's hold
+repair does not rely on wire delay outside it.
+
+The partition's clock tree targets an insertion delay of 180 ps at SS,
+130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings
+each partition's ``clk`` pin that much ahead of the spine's own registers,
+so registers on both sides of a boundary see the clock together within the
+port skew that the sign-off allows.
+
+6. Floorplan and clocking
+=========================
+
+6.1 Partition
+-------------
+
+The partition is built once as the north master (R0) with every pin on its
+south edge, the spine edge, grouped by interface in the west-to-east order
+of the interface document's port table. The south copies are the same
+abstract in MX, which keeps the west-to-east order of the pins. The two
+histogram memories stand near the spine edge facing each other (R0 and MY)
+around the update and readout datapath, and the feature memory stands
+beside the engines, which take the far half of the partition. The macro pins
+are on M4 at one side only.
+
+The outline follows from 52% utilization of cells, taps and macros. The
+partition routes on M1 to M6, with M1 and M2 rails, M5 and M6 straps and
+supply pins on M6.
+
+6.2 Top
+-------
+
+The die is a rectangle of about 2:1 with the spine as a horizontal band
+across its middle. The four north partitions stand in R0 with pins on their
+south edge and the four south partitions in MX with pins on their north
+edge, with channels of 12 um at most. The PLL (40 x 30 um, long side west
+to east) sits at the centre of the spine with a 5 um placement halo and
+routing blockages on M1 to M6 over it and its halo. M7 runs north to south,
+so every signal that passes the PLL from west to east uses M2, M4 or M6
+above or below it. The spine height is set by that traffic, about 230 wires
+(feature bus, west half sum, west score pre-merge and control), not by its
+cells.
+
+Data flows west to east along the spine. Ingress and feature extraction sit
+at the west pins, the west half sum and pre-merge between columns 0 and 1,
+the clock muxes and reset synchronizers beside the PLL, and the east half
+sum, final sum, convolution, argmax and final merge east of the PLL. The
+result registers stand at the east pins. The top routes on M1 to M7, and M8
+and M9 carry only supplies.
+
+6.3 Clock distribution
+----------------------
+
+``clk`` leaves ``u_pll/clk_out``, passes the clock mux beside the PLL and is
+balanced to the eight partition clock pins, the spine's registers and the
+forwarded clock outputs. ``clk_ring`` and ``clk_scan`` enter on the west
+edge. Clock gates are instantiated for the coefficient banks, the engines,
+the histogram readout and the score merge.
+
+7. Power
+========
+
+``VDD`` and ``VSS`` (0.7 V) feed the spine and partitions from an M9 bump
+array. ``VDDA`` (0.7 V) feeds only the PLL, from two dedicated bumps above
+it, on straps of its own that stay apart from ``VDD``. The PLL returns to
+``VSS``. Each partition has M1 and M2 rails, M5 and M6 straps and supply
+pins on M6, and the top joins them with M7 straps, which rise to an M8 and
+M9 mesh under the bumps. The PLL draws 3 mW on ``VDDA`` and each memory
+2 mW.
+
+The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is shared as 1% inside
+a partition and 2% at the top, because the drops of the two levels add.
+``VDDA`` has 2% at the top. Drop is computed from the bump positions.
+
+8. Test
+=======
+
+Full scan is inserted by the flow. Flops are swapped for scan flops after
+the floorplan and stitched by location after global placement. Each
+partition has four chains of about equal length, and the spine has a chain
+of its own. At the top, chain p (0 to 7) runs through the four chains of
+partition p, and chain 8 is the spine's. Lockup latches stand where a chain
+crosses from one clock tree to another, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` as their test
+enable, and the memory write enables are held off in test mode.

@@ -1,0 +1,217 @@
+=========================
+Ushba-PVF design review
+=========================
+
+.. ===========================================================================
+.. design_review.rst  review findings, fixes and their tests
+.. ===========================================================================
+
+1. Scope
+========
+
+The plan of Ushba-PVF was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it
+(area and pin counts, timing budgets across boundaries and corners, clock and
+power plans, and the design's own hazards) and reported only faults that
+they could show with a failing case. A second reading of the plan against
+the requirements added R17 to R21. Findings marked S are serious.
+
+2. Findings
+===========
+
+The findings, their fixes and the test or run that covers each are given in
+the following table. Run names are those of the testbench's run list
+(testbench test plan) and of the flow's make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 20
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - A partition holds 64 tracks of event A and event B closes 80 clocks
+       after A. B's vertex is ready near L+174 while the partition scores A
+       until L+363, so B's broadcast overwrites A's or is lost, and B's
+       vertex word lands among A's scores.
+     - The spine holds each vertex word and broadcast until the previous
+       event's last score has merged. One vertex register per partition.
+     - bench run ``burst`` (full event then a short one); the scoreboard
+       checks every event whole and in order
+   * - R2
+     - S
+     - The histogram memories have no reset. From an all-ones start the
+       first events add onto 0xFFFF and the argmax follows the old
+       contents. A core reset mid-stream leaves stale sums.
+     - Zero sweep of both memories during core reset, 64 clocks in
+       parallel, ``hist_ready`` low until done, inside the stretched core
+       reset.
+     - gate simulation from random and all-ones starts; bench runs
+       ``core_reset`` and ``both_resets`` with traffic right after reset
+   * - R3
+     - S
+     - z0 is two's complement. Taking ``z0[11:4]`` puts z0 = -1 in bin 255
+       and z0 = 0 in bin 0, so a vertex near zero loses part of its peak and
+       tracks across zero get a distance near 4,080.
+     - Bin ``{~z0[11], z0[10:4]}``, vertex z0 in the same encoding, signed
+       distance.
+     - case ``directed`` (vertices at z0 = 0 and at both ends of the range);
+       model unit tests
+   * - R4
+     - S
+     - The partition has no sector number and no overflow pin, yet a 20-bit
+       lane held sector, a 9-bit index, score and flag (21 bits).
+     - 18-bit partition score word; the merge adds the partition number
+       (21-bit lanes, ``res_data[83:0]``); the router counts spills and
+       drops for the vertex word.
+     - bench scoreboard checks every lane field and the vertex word flags
+   * - R5
+     -
+     - The last update of event N and the first of N+1 hit word 32 of
+       different memories four clocks apart, and a word-only compare
+       forwards N's bins into N+1.
+     - Forwarding matches the memory select and the word.
+     - case ``directed`` (equal words across the ping-pong with the engine
+       busy at ``trk_last``)
+   * - R6
+     - S
+     - At bring-up the coefficients are loaded while ``rst_n`` is low, the
+       core-side load is held in reset and lost with no sign, and the design
+       runs on power-up shadows.
+     - The core takes a coefficient update only out of reset; a refused
+       update and the loaded epoch of each unit show in the ring status; the
+       bring-up order is specified.
+     - bench run ``bringup`` (update during and after core reset, status
+       read back)
+   * - R7
+     - S
+     - ``rst_ring_n`` alone, a PLL settings update in traffic, or leaving
+       shift changes the PLL's static inputs under a running core.
+     - PLL settings in their own register, loaded only while the core reset
+       is asserted, reset only by both resets; both resets after shift.
+     - bench runs ``ring_reset`` and ``bringup`` (refused PLL update); the
+       PLL model drops lock when its settings change
+   * - R8
+     - S
+     - ``ring_update`` synchronized in nine places loads one partition a
+       clock before another and the kernel mid-stream, so an event mixes
+       two coefficient sets.
+     - One synchronization at the top opens an epoch at an event start, and
+       each unit loads at the first event of the new epoch; partitions keep
+       a local synchronizer for their enable and wait for it.
+     - bench run ``epoch`` (update between events in flight); the
+       scoreboard and the model use the epoch per event
+   * - R9
+     - S
+     - Weight needs 32 products a track and association 40. ``N_MAC`` of 9
+       to 11 still takes four clocks with idle multipliers, and at 12
+       same-bin updates come every three clocks.
+     - ``N_MAC`` is 8 or 12 (association 10 or 14); at 12 the histogram
+       update closes every three clocks; the step in cells is recorded.
+     - first synthesis cell counts per level (run record); case
+       ``directed`` same-bin tracks at the chosen setting
+   * - R10
+     - S
+     - 468 tracks over eight uniform sectors exceed 64 in some sector in
+       83% of events, losing 7.5 tracks an event with a fixed buffer.
+     - A full sector spills to the next partition with room; only tracks
+       beyond 512 are dropped; flags in the vertex word.
+     - bench run ``workload`` (spills, no drops); case ``directed``
+       (a skewed event and one of over 512 tracks)
+   * - R11
+     -
+     - Under the worst burst (64 tracks of one partition in the last 64
+       clocks of a frame) the last score comes near L+548, after the event
+       after next has started, so a half-ownership rule fails.
+     - The association reads in write order and the ingress never
+       overwrites an unread word (drop and count).
+     - bench run ``burst`` (worst burst followed by a full event, no guard
+       drop)
+   * - R12
+     -
+     - ``rst_n`` pulsed for 10 clocks during a 300-track event; the router
+       restarts its index and closes a 186-track event as normal.
+     - After a core reset the router discards words up to and including the
+       next ``trk_last``.
+     - bench run ``core_reset`` (no result for the partial event)
+   * - R13
+     -
+     - The last-score total added to 361, while the rows give 363.
+     - Table corrected; latency counts from the last track word, which
+       carries ``trk_last``.
+     - bench run ``latency`` prints both figures
+   * - R14
+     -
+     - 18 bunch crossings of 27 clocks are 486 clocks, not 487, so a bench
+       at 487 passes a design that falls behind.
+     - The bench sends events every 486 clocks and ``clk_ref`` is
+       24.951 ns; the limit of 487 stays.
+     - bench run ``workload``
+   * - R15
+     -
+     - ``clk_ref`` on M7 sits under a supply-only M8 and M9 mesh with no
+       room for its bump connection.
+     - Opening in the mesh above the pin, stated in the integration notes.
+     - floorplan check on the top
+   * - R16
+     -
+     - The size check allows 1.5 times ``cells``, so 48,000 and 30,000 do
+       not equal the estimates.
+     - None. The ``cells`` settings are twice each estimate on purpose,
+       because synthesis settings move the count by half.
+     - sign-off size check
+   * - R17
+     - S
+     - No port carries ``clk`` out, yet the link receiver must launch
+       ``trk_*`` within 370 ps of it and the next stage capture ``res_*`` on
+       it. A receiver that multiplies the bunch clock itself has an unknown
+       phase, which moves with this block's tree delay between SS and FF. A
+       600 ps offset puts data after the capture edge.
+     - Forwarded clocks ``clk_fwd_west`` and ``clk_fwd_east`` taken from the
+       balanced tree beside the port registers; the port timing is
+       specified against them.
+     - bench drives ``trk_*`` from ``clk_fwd_west`` and samples ``res_*``
+       on ``clk_fwd_east``; generated clocks on the ports in the top's
+       constraints
+   * - R18
+     - S
+     - The status cells leave only through ``ring_out``, so reading them
+       shifts every segment. After an update and before the units load, a
+       status read displaces the coefficients, and the first event loads
+       the displaced bits while the status reports success.
+     - Each segment copies its configuration into an update register on an
+       accepted update, and the shadow banks load from that register, so
+       shifting for status is always safe.
+     - bench run ``epoch`` (status read between the update and the first
+       event)
+   * - R19
+     - S
+     - The zero sweep needs 64 clocks of core reset, and the reset caused
+       by a loss of lock has no minimum length. A 20-clock loss mid-event
+       clears a third of each memory and the next event adds onto the rest.
+     - A counter on ``clk`` stretches every core reset, whatever its cause,
+       to 96 clocks after the last clock in which reset or loss of lock was
+       seen.
+     - bench run ``both_resets`` (lock forced low for 20 clocks mid-event)
+   * - R20
+     - S
+     - An update is accepted and the weight engines load the new set at the
+       first tracks. A ring reset alone before the association engines load
+       returns the shift segments to defaults, and the event is scored with
+       default association coefficients.
+     - The update register keeps the accepted set through a ring reset
+       alone; only both resets return it to defaults.
+     - bench run ``ring_reset`` (ring reset between the weight and the
+       association loads)
+   * - R21
+     - S
+     - The partition ports have no timing budget and no clock arrival
+       target, so each level can close against its own assumption while
+       the boundary path needs more than a period.
+     - One budget table for the partition ports and a target insertion
+       delay per corner constrain both levels, valid in R0 and MX.
+     - partition and top constraints; flat timing across both levels
