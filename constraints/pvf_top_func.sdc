@@ -1,0 +1,135 @@
+# ============================================================================
+# pvf_top_func.sdc  top level, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_ref  -period 24951 [get_ports clk_ref]
+create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+
+# The PLL output is 27 times the bunch clock, 924.1 ps.
+create_generated_clock -name clk -source [get_ports clk_ref] -multiply_by 27 \
+    [get_pins u_pll/clk_out]
+
+# Forwarded copies of clk for the link receiver and the next stage. Their
+# data is budgeted against clk itself, so these clocks capture nothing.
+create_generated_clock -name clk_fwd_west -source [get_pins u_pll/clk_out] \
+    -master_clock clk -divide_by 1 [get_ports clk_fwd_west]
+create_generated_clock -name clk_fwd_east -source [get_pins u_pll/clk_out] \
+    -master_clock clk -divide_by 1 [get_ports clk_fwd_east]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode selects the PLL clock and the ring clock, with shift off.
+# The scan clock and scan inputs are held low outside test.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports clk_scan]
+set_case_analysis 0 [get_ports scan_in[*]]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The register files have a typical view only, so they take 10%. This binds
+# in flat timing, where the partitions' memories are visible.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set result_outputs [get_ports {res_valid res_vertex res_last res_lane_valid[*] res_data[*]}]
+set other_outputs  [get_ports {clk_fwd_west clk_fwd_east ring_out scan_out[*]}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 $result_outputs
+set_load 4  $other_outputs
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Track input and result output, clk
+# ----------------------------------------------------------------------------
+
+set core_edge    [at_mean_arrival clk]
+set track_inputs [get_ports {trk_valid trk_last trk_data[*]}]
+
+set_input_delay  {*}$core_edge -max 370 $track_inputs
+set_input_delay  {*}$core_edge -min 0   $track_inputs
+set_output_delay {*}$core_edge -max 460 $result_outputs
+set_output_delay {*}$core_edge -min 0   $result_outputs
+
+# ----------------------------------------------------------------------------
+# Configuration ring, clk_ring at the pins
+# ----------------------------------------------------------------------------
+
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
+
+set_input_delay  -clock clk_ring -max 8000 $ring_inputs
+set_input_delay  -clock clk_ring -min 0    $ring_inputs
+set_output_delay -clock clk_ring -max 8000 [get_ports ring_out]
+set_output_delay -clock clk_ring -min 0    [get_ports ring_out]
+
+# ----------------------------------------------------------------------------
+# Scan outputs, clk_ring
+# ----------------------------------------------------------------------------
+
+# Outside shift the scan outputs follow the last register of each chain.
+# They are timed loosely against the ring clock.
+set ring_edge [at_mean_arrival clk_ring]
+
+set_output_delay {*}$ring_edge -max 3000 [get_ports scan_out[*]]
+set_output_delay {*}$ring_edge -min 0    [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both resets are synchronized in every domain that they reach. The port to
+# first stage delay is bounded by one period of that domain, and hold does
+# not apply to a synchronized level.
+set_max_delay 924   -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_ring]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+
+# ----------------------------------------------------------------------------
+# PLL pins
+# ----------------------------------------------------------------------------
+
+# lock changes on a clk_ref edge, so its clk synchronizer is timed as usual.
+# The ring-domain synchronizer is bounded by one ring period, with hold cut.
+set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_ring]
+
+# The PLL samples its settings on clk_ref, and they change only while the
+# core is held in reset. The crossing is bounded by one reference period,
+# with hold cut.
+set_max_delay 24951 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_ref]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_ref]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and clk_ring
+# ----------------------------------------------------------------------------
+
+# The two clocks are asynchronous. Every crossing passes a synchronizer or
+# a register qualified by one, and is bounded by one period of the capturing
+# clock, with hold cut.
+set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay 924 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]

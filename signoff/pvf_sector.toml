@@ -1,0 +1,107 @@
+# ============================================================================
+# pvf_sector.toml  sector partition sign-off configuration
+# ============================================================================
+
+include = "signoff/pvf_sector.limits.toml"
+design  = "designs/pvf_sector.json"
+
+[files]
+synth = "build/pvf_sector/synth.v"
+def   = "build/pvf_sector/final.def"
+gds   = "build/pvf_sector/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pvf_sector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pvf_sector_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# spine inputs on clk
+[[timing.port]]
+name     = ["trk_*", "hist_start", "vtx_*", "rst_n"]
+input_ns = [0.060, 0.550]
+
+# spine outputs on clk
+[[timing.port]]
+name      = ["hist_ready", "hist_valid", "hist_data", "score_*"]
+output_ns = [0.0, 0.500]
+
+# configuration ring, timed at the pins
+[[timing.port]]
+name      = ["ring_*", "rst_ring_n"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+against   = "pin"
+
+# scan data, timed at the pins, the outputs in every mode
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+against  = "pin"
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 3.0]
+against   = "pin"
+
+# every port, clocks and test controls included
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan ports are declared in the RTL and the layout flow stitches the chains to them"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# core reset into the ring domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst"]
+reason = "the registered core reset is synchronized on clk_ring so that both resets together can be recognized"
+
+# status and update toggle, one synchronizer each
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_weight_engine.epoch", "u_assoc_engine.epoch", "u_ingress.guard_gray", "u_ring.update_toggle"]
+reason = "loaded epochs and the update toggle are single bits, and the guard count is Gray coded, so each bit changes alone"
+
+# update register into the core shadow banks
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.update_bits"]
+to     = ["u_ring.wgt_coef", "u_ring.asc_coef"]
+reason = "the update register is stable whenever a bank loads, because the load enable follows the local synchronizer of the update toggle or the core reset"
