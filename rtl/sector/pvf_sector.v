@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pvf_sector #(
-    parameter N_MAC = 8
+    parameter N_MAC = 12
 ) (
     input  wire        clk,
     input  wire        clk_ring,
