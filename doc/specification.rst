@@ -133,7 +133,9 @@ them, and sends one score word for each, then ``score_last``. The spine
 merges the eight streams onto four east lanes and adds the partition number.
 
 The ingress never overwrites a feature word that either engine has not yet
-read. A track that would is dropped and counted in ``guard_count``. Under
+read. A track that would is dropped and counted in ``guard_count``, and the
+partition's count does not advance. A word counts as read once the
+association engine has fetched it into its own register. Under
 the frame rule of the interface document this cannot happen: the worst burst
 (64 tracks of one partition in the last 64 clocks of a frame, then a full
 event) stays clear of it.
@@ -241,6 +243,10 @@ Reset          Minimum  Covers
 Both together  100 ns   overlap needed to return the update registers and
                         PLL settings to their defaults
 ============== ======== ====================================================
+
+The sweep takes 64 clocks. If a partition's reset is shorter, the sweep
+runs on after the release with ``hist_ready`` low, so the histogram is clean
+whatever the reset's length.
 
 A core reset alone drops the events in flight. Every partition writes zeros
 to all 64 words of both histogram memories in parallel while its reset is
