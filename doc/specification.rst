@@ -214,7 +214,7 @@ The clocks are given in the following table. ``clk``, ``clk_ring`` and
 Clock        Source                               Period      Mode     Reaches
 ============ ==================================== =========== ======== ==============================
 ``clk_ref``  port near the PLL                    24.951 ns   func     the PLL reference only
-``clk``      ``u_pll/clk_out``, ``clk_ref`` x 27  0.9242 ns   func     spine, partitions, memories
+``clk``      ``u_pll/clk_out``, ``clk_ref`` x 27  0.9241 ns   func     spine, partitions, memories
 ``clk_ring`` port, west edge                      20 ns       func     configuration ring
 ``clk_scan`` port, west edge                      10 ns       shift    every register
 ============ ==================================== =========== ======== ==============================
