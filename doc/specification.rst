@@ -128,7 +128,8 @@ joins them. The convolution and a pipelined argmax follow.
 
 The vertex word and the broadcast of an event wait until the last score of
 the previous event has been merged, so each partition scores one event at a
-time. Each partition reads its tracks of the event in write order, scores
+time. The spine also starts a stream only after the previous event's vertex
+has been broadcast, so at most one finished vertex waits at any time. Each partition reads its tracks of the event in write order, scores
 them, and sends one score word for each, then ``score_last``. The spine
 merges the eight streams onto four east lanes and adds the partition number.
 
