@@ -253,7 +253,8 @@ A core reset alone drops the events in flight. Every partition writes zeros
 to all 64 words of both histogram memories in parallel while its reset is
 held, and keeps ``hist_ready`` low until that ends. Partitions ignore tracks
 while in reset. After a core reset the router discards words up to and
-including the next ``trk_last``, so a partial event is never processed, and
+including the first ``trk_last`` after the reset has ended, so a partial
+event is never processed, and
 the source should follow a core reset with an empty event. Coefficients
 already loaded stay valid.
 
