@@ -1,0 +1,11 @@
+# ============================================================================
+# picture.tcl  layout picture from a DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -width 1200 $::env(IMAGE)

@@ -1,0 +1,55 @@
+# ============================================================================
+# platform.mk  ASAP7 views shared by both levels
+# ============================================================================
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB  := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_LEF  := $(PLATFORM_DIR)/lef
+
+# LVT comes first, so that flops, ties and clock buffers default to it.
+VT_FLAVORS    := L R SL
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+TECH_LEF      := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    := $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+
+# ----------------------------------------------------------------------------
+# Timing views by corner
+# ----------------------------------------------------------------------------
+
+# $(call cell_libs,SS|TT|FF)
+cell_libs = $(foreach vt,$(VT_FLAVORS), \
+  $(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+SS_CELL_LIBS  := $(strip $(call cell_libs,SS))
+TT_CELL_LIBS  := $(strip $(call cell_libs,TT))
+FF_CELL_LIBS  := $(strip $(call cell_libs,FF))
+
+# The register files ship a typical view only, which serves every corner.
+MACRO_LIBS    := $(PLATFORM_LIB)/fakeregfile_64x64.lib $(PLATFORM_LIB)/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Cell use
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin. Scan flops and clock gates are placed by the
+# scan step and the RTL, never inferred. The fractional sizes are barred as in
+# the platform, to ease pin access.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*
+
+# Layout may size the scan flops, clock gates and lockup latches that the
+# scan step and the RTL placed, but adds no other sequential cell.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHLx* SDFL*
+
+TAP_CELL      := TAPCELL_ASAP7_75t_L
+SCAN_LOCKUP   := DLLx1_ASAP7_75t_L
+SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
+FILL_CELLS    := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
