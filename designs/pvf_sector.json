@@ -19,12 +19,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9242, "target_ns": 0.9242},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9242,
+      "target_ns": 0.9242
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": true}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pvf_tb",
@@ -43,9 +59,23 @@
       "tb/pvf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_sector_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=cases",
+      "+test=directed",
+      "+test=burst",
+      "+test=epoch",
+      "+test=bringup",
+      "+test=core_reset",
+      "+test=both_resets",
+      "+test=ring_reset",
+      "+test=update_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pvf_model.py",
@@ -62,5 +92,8 @@
     ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

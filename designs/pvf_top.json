@@ -28,13 +28,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ref", "period_ns": 24.951, "target_ns": 24.951},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_ref",
+      "period_ns": 24.951,
+      "target_ns": 24.951
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pvf_tb",
@@ -44,8 +64,22 @@
       "tb/pvf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=cases",
+      "+test=directed",
+      "+test=burst",
+      "+test=epoch",
+      "+test=bringup",
+      "+test=core_reset",
+      "+test=both_resets",
+      "+test=ring_reset",
+      "+test=update_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pvf_model.py",
@@ -64,5 +98,8 @@
     ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,8 +6,8 @@ include = "signoff/pvf_sector.limits.toml"
 design  = "designs/pvf_sector.json"
 
 [files]
-synth = "build/pvf_sector/synth.v"
-def   = "build/pvf_sector/final.def"
+synth = "build/synth/pvf_sector/pvf_sector.v"
+def   = "build/pvf_sector/4_place.def"
 gds   = "build/pvf_sector/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -10,8 +10,8 @@ design  = "designs/pvf_top.json"
 sector_views = "build/pvf_sector/views"
 
 [files]
-synth = "build/pvf_top/synth.v"
-def   = "build/pvf_top/final.def"
+synth = "build/synth/pvf_top/pvf_top.v"
+def   = "build/pvf_top/4_place.def"
 gds   = "build/pvf_top/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 module pvf_pll (
     input  wire       clk_ref,
     output reg        clk_out,
-    output reg        lock,
+    output wire       lock,
     input  wire [5:0] pll_div,
     input  wire [1:0] pll_bw
 );
@@ -20,10 +20,11 @@ module pvf_pll (
     realtime next_toggle;
     integer  settled;
     reg      ref_seen;
+    reg      lock_detect;
 
     initial begin
         clk_out     = 1'b0;
-        lock        = 1'b0;
+        lock_detect = 1'b0;
         ref_seen    = 1'b0;
         ref_edge    = 0.0;
         ref_period  = 0.0;
@@ -50,12 +51,12 @@ module pvf_pll (
                 settled = settled + 1;
             end
             if (settled == SETTLE_PERIODS) begin
-                lock = 1'b1;
+                lock_detect = 1'b1;
             end
         end else begin
             half_period = 0.0;
             settled     = 0;
-            lock        = 1'b0;
+            lock_detect = 1'b0;
         end
     end
 
@@ -63,10 +64,14 @@ module pvf_pll (
     initial begin
         forever begin
             @(pll_div or pll_bw);
-            settled = 0;
-            lock    = 1'b0;
+            settled     = 0;
+            lock_detect = 1'b0;
         end
     end
+
+    // The testbench can hold lock low through its package while the output
+    // keeps running, to model a short loss of lock.
+    assign lock = lock_detect & ~pvf_pll_tb_pkg::force_unlock;
 
     // ------------------------------------------------------------------------
     // Output clock
@@ -85,7 +90,7 @@ module pvf_pll (
             if ($realtime - ref_edge > 2.0 * ref_period) begin
                 half_period = 0.0;
                 settled     = 0;
-                lock        = 1'b0;
+                lock_detect = 1'b0;
                 clk_out     = 1'b0;
             end else begin
                 clk_out = ~clk_out;
