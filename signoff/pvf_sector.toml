@@ -73,6 +73,13 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# the clock multiplier of the top, which the partition's testbench runs in
+[[macro]]
+name  = "pvf_pll"
+lef   = "views/pvf_pll/pvf_pll.lef"
+lib   = { slow = "views/pvf_pll/pvf_pll_ss.lib", typical = "views/pvf_pll/pvf_pll_tt.lib", fast = "views/pvf_pll/pvf_pll_ff.lib" }
+model = ["views/pvf_pll/pvf_pll_model.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -1742,7 +1742,10 @@ module pvf_tb;
     initial begin : main
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("period_ns=%f", ref_ns));
+        // +period_ns gives the first clock of the level that runs the bench
+        // (clk_ref at the top, clk in the partition), so the reference period
+        // is taken from +ref_ns only.
+        void'($value$plusargs("ref_ns=%f", ref_ns));
         ring_ns = (test_name == "latency") ? 20.0 : 4.0;
         void'($value$plusargs("ring_ns=%f", ring_ns));
         void'($value$plusargs("lock_ns=%f", lock_ns));
