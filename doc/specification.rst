@@ -167,14 +167,17 @@ Transport back, half sums and final sum                   3          3
 Convolution and argmax                                    4          4
 Vertex word to the east pins                              2          2
 **Vertex word (limit 100)**                               **95**     **94**
-Vertex broadcast from the argmax to the partitions        2          2
+Vertex broadcast from the argmax to the partitions        2          4
 Association of 64 tracks                                  256        192
 Association pipeline, score register, merge, east pins    12         12
-**Last result (limit 370)**                               **363**    **298**
+**Last result (limit 370)**                               **363**    **300**
 ========================================================= ========== ===========
 
 A stage that needs more clocks than the table must take them from another
-stage of the same path, not from the limit.
+stage of the same path, not from the limit. The design is built with
+``N_MAC`` = 12 (section 9). Its spine forms the vertex word one clock before
+the broadcast leaves, so the broadcast takes 4 clocks from the argmax, and
+the testbench's latency run measures 94 and 300 clocks on the RTL.
 
 3. Coefficient epochs
 =====================
@@ -382,3 +385,26 @@ partition p, and chain 8 is the spine's. Lockup latches stand where a chain
 crosses from one clock tree to another, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test
 enable, and the memory write enables are held off in test mode.
+
+9. Size
+=======
+
+``N_MAC`` is fixed at the first synthesis, to bring the placed total nearest
+207,000 cells. The cell counts at the slow corner are given in the following
+table (synthesis of the RTL at its state of the first placement runs; placed
+counts leave out taps and end caps).
+
+=============================== ============= ============== ==============
+Level                           N_MAC = 8     N_MAC = 12     Planned
+=============================== ============= ============== ==============
+``pvf_sector``, synthesized     11,668        14,425         24,000
+``pvf_sector``, placed          about 12,500  15,406         24,000
+``pvf_top``, synthesized        10,645        10,645         15,000
+Die, placed (8 partitions)      about 117,000 about 140,000  207,000
+=============================== ============= ============== ==============
+
+Both totals lie far below the plan, because a partition needs about 14,400
+cells against the 24,000 estimated. ``N_MAC`` = 12 (14 association
+multipliers) is nearer the planned total and is the design's setting. No
+logic is added to reach a size. The partition holds 4,051 flip-flops, of
+which 1,490 are on ``clk_ring`` (the ring segment and its update register).

@@ -1,0 +1,6 @@
+run,level,stage,commit,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,note
+S1,pvf_sector,place,pre-306c42a,89.64x69.12,+32.9,0,+13.4,,,,48.6,12276,N_MAC 8; outline from an assumed 10% repair growth
+S2,pvf_sector,place,pre-306c42a,86.40x67.23,+47.9,0,+21.5,,,,52.0,12281,N_MAC 8; outline shrunk to the measured growth
+S3,pvf_sector,place,pre-306c42a,86.40x67.23,+62.3,0,+1.7,0,,,54.3,12559,N_MAC 8; platform's narrow cells barred at layout too
+S4,pvf_sector,place,pre-306c42a,86.40x67.23,+26.1,0,-20.5,0,,,61.7,15421,N_MAC 12 in the old outline
+S5,pvf_sector,place,306c42a,94.176x72.90,+35.7,0,+4.6,0,,2597,52.2,15406,N_MAC 12; outline re-derived; global-route estimate +45.5 ps
