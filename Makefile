@@ -244,12 +244,7 @@ ci-flow:
 # The early sign-off of the placed partition: constraints and taps
 .PHONY: early-sector
 early-sector: $(SECTOR_DIR)/3_global_place.def
-	signoff run signoff/pvf_sector.toml --early $<
-
-CI_TARGETS += ci-flow early-sector
-
-.PHONY: ci
-ci: $(CI_TARGETS)
+	signoff run signoff/pvf_sector.toml --early $< --out $(BUILD)/signoff/pvf_sector.early
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -260,3 +255,49 @@ include flow/pvf_top/top.mk
 .PHONY: clean-sector
 clean-sector:
 	rm -rf $(SECTOR_DIR) $(SYNTH_DIR)/pvf_sector* $(STAMPS)/*sector*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: check-model
+check-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check --quiet
+
+# Testbench and mutation checks of each level, each in a folder of its own
+# because a run empties its folder first.
+.PHONY: function-top function-sector
+function-top:
+	signoff run signoff/pvf_top.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_top.function
+
+function-sector:
+	signoff run signoff/pvf_sector.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_sector.function
+
+# The top's early sign-off runs on its synthesized netlist, which is built on
+# the placed partition's abstract.
+.PHONY: early-top
+early-top: $(TOP_NETLIST)
+	signoff run signoff/pvf_top.toml --early $< --out $(BUILD)/signoff/pvf_top.early
+
+CI_LOG_DIR := $(BUILD)/ci
+CI_ORDER   := check-model function-top function-sector ci-flow early-sector \
+              abstract-sector early-top
+
+# Every step runs and is timed, and the target fails if any step failed.
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_LOG_DIR); failed=""; \
+	for step in $(CI_ORDER); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1 || failed="$$failed $$step"; \
+	  printf "%-18s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) \
+	    "$$(grep -h '^SIGNOFF \|^Ran \|^OK\|^FAILED' $(CI_LOG_DIR)/$$step.log | tail -n 1)"; \
+	done; \
+	for step in $$failed; do echo "== $$step failed"; tail -n 25 $(CI_LOG_DIR)/$$step.log; done; \
+	test -z "$$failed"
+
