@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk  pvf_top layout settings by stage
+# ============================================================================
+
+TOP_SHIFT_SDC           ?= constraints/pvf_top_shift.sdc
+TOP_PLL_LEF             ?= views/pvf_pll/pvf_pll.lef
+TOP_PLL_LIB             ?= views/pvf_pll/pvf_pll_ss.lib
+TOP_SECTOR_LEF          ?= $(SECTOR_VIEWS)/pvf_sector.lef
+TOP_SECTOR_LIB          ?= $(SECTOR_VIEWS)/pvf_sector_ss.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Distances in um. The spine is counted in rows of 0.270 um between the two
+# partition rows, and its outer row on each side stays empty.
+export TOP_CHANNEL          ?= 10.0
+export TOP_EDGE             ?= 5.0
+export TOP_SPINE_ROWS       ?= 222
+export TOP_RAIL_GAP_ROWS    ?= 1
+export TOP_PLL_HALO         ?= 5.0
+export TOP_TAP_DISTANCE     ?= 25
+
+# ----------------------------------------------------------------------------
+# Bumps and power grid
+# ----------------------------------------------------------------------------
+
+export TOP_BUMP_PITCH       ?= 30.0
+export TOP_BUMP_PAD         ?= 10.0
+export TOP_BUMP_MARGIN      ?= 5.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export TOP_PIN_MARGIN       ?= 2.0
+export TOP_PIN_LAYERS_H     ?= M4 M6
+export TOP_PIN_LAYERS_V     ?= M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export TOP_PLACE_DENSITY    ?= 0.60
+export TOP_SCAN_CHAIN       ?= 8
+export TOP_SCAN_STRIPS      ?= 20
+export TOP_SCAN_STITCH      ?= 0
+export TOP_SYNC_FIRST_STAGE ?= *stage_0*
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export TOP_MIN_LAYER        ?= M2
+export TOP_MAX_LAYER        ?= M7
