@@ -251,10 +251,25 @@ early-sector: $(SECTOR_DIR)/3_global_place.def
 # ----------------------------------------------------------------------------
 
 include flow/pvf_top/top.mk
+-include flow/pvf_sector/backend.mk
+-include checks/checks.mk
 
 .PHONY: clean-sector
 clean-sector:
 	rm -rf $(SECTOR_DIR) $(SYNTH_DIR)/pvf_sector* $(STAMPS)/*sector*
+
+# ----------------------------------------------------------------------------
+# Picture of the placed top for the README
+# ----------------------------------------------------------------------------
+
+README_PICTURE := doc/pictures/pvf_top_place.png
+
+.PHONY: readme-picture
+readme-picture: $(BUILD)/pvf_top/4_place.def
+	@mkdir -p $(dir $(README_PICTURE))
+	@DEF=$(abspath $<) IMAGE=$(abspath $(README_PICTURE)) IMAGE_WIDTH=720 DROP_SUPPLY_WIRES=1 \
+	  MACRO_LEFS='$(abspath $(TOP_SECTOR_LEF) $(TOP_PLL_LEF))' \
+	  $(call layout_picture,flow/common/picture.tcl,$(BUILD)/pvf_top/logs/readme_picture.log)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,3 +4,5 @@ S2,pvf_sector,place,pre-306c42a,86.40x67.23,+47.9,0,+21.5,,,,52.0,12281,N_MAC 8;
 S3,pvf_sector,place,pre-306c42a,86.40x67.23,+62.3,0,+1.7,0,,,54.3,12559,N_MAC 8; platform's narrow cells barred at layout too
 S4,pvf_sector,place,pre-306c42a,86.40x67.23,+26.1,0,-20.5,0,,,61.7,15421,N_MAC 12 in the old outline
 S5,pvf_sector,place,306c42a,94.176x72.90,+35.7,0,+4.6,0,,2597,52.2,15406,N_MAC 12; outline re-derived; global-route estimate +45.5 ps
+T0,pvf_top,place,pre-8e7cab8,480.654x243.0,-172,,,,,,,,stand-in partition 110.16x86.40; vertex-finder kernel products and east half sum too long in the RTL
+T1,pvf_top,place,8e7cab8,416.718x216.0,+28.9,0,+15.0,0,,2424,11.0,17098,partition 94.176x72.90; spine 59.94 um; 231 nets past the PLL
