@@ -28,7 +28,8 @@ has an opening above it, where the chip's bump connection lands. The PLL's
 lock detector runs on ``clk_ref``, so its views time ``lock`` from
 ``clk_ref`` and check the settings against it. Inside the block the lock
 flag is treated as asynchronous and synchronized into the core and ring
-domains.
+domains. The PLL's lock time is the PLL's own figure; the simulation model
+locks 16 reference periods after its settings last changed.
 
 3. Supplies
 ===========

@@ -155,7 +155,8 @@ Bits       Field         Meaning
 
 The ports of ``pvf_sector`` are given in the following table. All of them
 lie on the spine edge, in this order from west to east in every copy.
-Every data port is registered inside the partition.
+Every data port is registered inside the partition, except ``hist_start``,
+which passes one gate into the register that drives ``hist_ready``.
 
 ==================== ===== ====== ===========================================
 Port                 Dir   Width  Use
@@ -343,7 +344,8 @@ no                  yes          refused, ``coef_refused``   refused if changed,
 =================== ============ =========================== =============================
 
 A refused flag is set by the refusal and cleared by the next accepted update
-of its kind or by a ring reset. An accepted coefficient update reaches every
+of its kind or by a ring reset. ``spill_count``, ``drop_count`` and every
+partition's ``guard_count`` are cleared by the core reset. An accepted coefficient update reaches every
 partition as one pulse on its ``ring_update`` port.
 
 4. Outcomes where requests meet

@@ -252,7 +252,13 @@ The sweep takes 64 clocks. If a partition's reset is shorter, the sweep
 runs on after the release with ``hist_ready`` low, so the histogram is clean
 whatever the reset's length.
 
-A core reset alone drops the events in flight. Every partition writes zeros
+The core leaves reset about 100 clocks after ``rst_n`` rises (the
+synchronizer, the stretch of 96 clocks and the distribution registers), and
+ports ignore every word until then.
+
+A core reset alone drops the events in flight. The result stream stops
+within 16 clocks of the reset's start, and an event cut off there ends
+without ``res_last``. Every partition writes zeros
 to all 64 words of both histogram memories in parallel while its reset is
 held, and keeps ``hist_ready`` low until that ends. Partitions ignore tracks
 while in reset. After a core reset the router discards words up to and
