@@ -193,6 +193,8 @@ module pvf_tb;
     int       spill_events        = 0;
     int       drop_tracks         = 0;
     bit       counts_known        = 1'b1;
+    int       guard_drops [PARTITIONS] = '{default: 0};
+    bit       guard_known         = 1'b1;
 
     // ========================================================================
     // Core model
@@ -218,7 +220,7 @@ module pvf_tb;
 
     bit        event_open          = 1'b0;
     bit        event_epoch         = 1'b0;
-    bit [47:0] event_tracks [$];
+    track_t    event_tracks [$];
 
     int        events_processed    = 0;
     int        events_discarded    = 0;
@@ -288,6 +290,8 @@ module pvf_tb;
         spill_events        = 0;
         drop_tracks         = 0;
         counts_known        = 1'b1;
+        guard_drops         = '{default: 0};
+        guard_known         = 1'b1;
     endfunction
 
     function automatic void model_core_reset_begin();
@@ -301,6 +305,8 @@ module pvf_tb;
         event_number        = 0;
         if (spill_events != 0 || drop_tracks != 0)
             counts_known = 1'b0;
+        if (guard_drops.sum() != 0)
+            guard_known = 1'b0;
     endfunction
 
     function automatic void model_core_reset_release();
@@ -320,6 +326,8 @@ module pvf_tb;
             pending_state = PENDING_UNKNOWN;
         if (spill_events != 0 || drop_tracks != 0)
             counts_known = 1'b0;
+        if (guard_drops.sum() != 0)
+            guard_known = 1'b0;
     endfunction
 
     function automatic void model_update(input real at);
@@ -382,6 +390,8 @@ module pvf_tb;
     int        expect_cycle  [$];
     int        expect_count  [$];
     lane_t     expect_lanes  [$];
+    int        expect_spares [$];
+    lane_t     expect_spare  [$];
 
     // case replay: results of the reference model
     bit        case_mode   = 1'b0;
@@ -428,9 +438,17 @@ module pvf_tb;
         vertex_t chosen_vertex;
         lane_t   lanes  [$];
         lane_t   chosen [$];
+        lane_t   spare  [$];
         int      dropped;
         int      nonzero;
-        evaluate_event(epoch_set[event_epoch], event_tracks, event_number, event_epoch, vertex, lanes, dropped, nonzero);
+        int      guarded [PARTITIONS];
+        int      spare_weight;
+        evaluate_event(epoch_set[event_epoch], event_tracks, event_number, event_epoch, vertex, lanes, dropped, nonzero,
+                       guarded, spare, spare_weight);
+        foreach (guarded[part])
+            guard_drops[part] += guarded[part];
+        if (spare_weight != 0)
+            bench_error($sformatf("event %0d: %0d tracks that the guard may drop have a weight", event_number, spare_weight));
         tracks_total    += vertex[74:65];
         weights_nonzero += nonzero;
         foreach (lanes[k]) begin
@@ -451,6 +469,9 @@ module pvf_tb;
         expect_count.push_back(chosen.size());
         foreach (chosen[k])
             expect_lanes.push_back(chosen[k]);
+        expect_spares.push_back(spare.size());
+        foreach (spare[k])
+            expect_spare.push_back(spare[k]);
         last_vertex_model = vertex;
         event_number      = (event_number + 1) % 32768;
         units_epoch       = event_epoch;
@@ -484,7 +505,7 @@ module pvf_tb;
             event_tracks.delete();
         end
         if (slot[96])
-            event_tracks.push_back(slot[47:0]);
+            event_tracks.push_back({slot[99:98], slot[47:0]});
         if (!slot[97])
             return;
         event_open = 1'b0;
@@ -549,6 +570,9 @@ module pvf_tb;
     bit      monitor_on     = 1'b0;
     bit      in_event       = 1'b0;
     lane_t   open_lanes     [int];
+    lane_t   open_spare     [int];
+    int      spare_total    [PARTITIONS];
+    int      spare_seen     [PARTITIONS];
     vertex_t open_vertex    = '0;
     int      open_cycle     = 0;
     int      open_number    = 0;
@@ -562,7 +586,10 @@ module pvf_tb;
         expect_cycle.delete();
         expect_count.delete();
         expect_lanes.delete();
+        expect_spares.delete();
+        expect_spare.delete();
         open_lanes.delete();
+        open_spare.delete();
         in_event = 1'b0;
     endfunction
 
@@ -575,6 +602,9 @@ module pvf_tb;
             end
         end
         open_lanes.delete();
+        open_spare.delete();
+        foreach (spare_total[part])
+            guard_drops[part] += spare_total[part] - spare_seen[part];
         in_event = 1'b0;
         events_checked++;
         done_cycle.push_back(at);
@@ -588,6 +618,17 @@ module pvf_tb;
     function automatic void check_lane(input lane_t lane);
         int index;
         index = int'(lane[17:9]);
+        if (open_spare.exists(index)) begin
+            if (open_spare[index] != lane)
+                error($sformatf("event %0d track %0d: score mismatch, got %s, expected %s",
+                                open_number, index, lane_text(lane), lane_text(open_spare[index])));
+            open_spare.delete(index);
+            spare_seen[lane[20:18]]++;
+            if (spare_seen[lane[20:18]] > 1)
+                error($sformatf("event %0d: partition %0d scored %0d tracks that met unread words, at most 1 may pass the guard",
+                                open_number, lane[20:18], spare_seen[lane[20:18]]));
+            return;
+        end
         if (!open_lanes.exists(index)) begin
             error($sformatf("event %0d: unexpected or repeated score, %s", open_number, lane_text(lane)));
             return;
@@ -603,6 +644,7 @@ module pvf_tb;
         if (in_event) begin
             error($sformatf("vertex beat before the res_last of event %0d", open_number));
             open_lanes.delete();
+            open_spare.delete();
             in_event = 1'b0;
         end
         if (expect_vertex.size() == 0) begin
@@ -615,6 +657,13 @@ module pvf_tb;
         for (int k = expect_count.pop_front(); k > 0; k--) begin
             lane = expect_lanes.pop_front();
             open_lanes[int'(lane[17:9])] = lane;
+        end
+        spare_total = '{default: 0};
+        spare_seen  = '{default: 0};
+        for (int k = expect_spares.pop_front(); k > 0; k--) begin
+            lane = expect_spare.pop_front();
+            open_spare[int'(lane[17:9])] = lane;
+            spare_total[lane[20:18]]++;
         end
         if (vertex != open_vertex)
             error($sformatf("vertex mismatch, got %s, expected %s", vertex_text(vertex), vertex_text(open_vertex)));
@@ -796,7 +845,9 @@ module pvf_tb;
             base = segment(part);
             expect_field($sformatf("wgt_epoch of partition %0d", part), status[base + WGT_EPOCH], units_epoch);
             expect_field($sformatf("asc_epoch of partition %0d", part), status[base + ASC_EPOCH], units_epoch);
-            expect_field($sformatf("guard_count of partition %0d", part), field(status, base + GUARD_COUNT, 8), 0);
+            if (guard_known)
+                expect_field($sformatf("guard_count of partition %0d", part), field(status, base + GUARD_COUNT, 8),
+                             gray(guard_drops[part]));
         end
     endtask
 
@@ -1363,6 +1414,7 @@ module pvf_tb;
 
     task automatic run_burst();
         ring_t mixed;
+        ring_t guarded;
         mixed      = random_ring(random_state, 1);
         idle_noise = 1'b1;
         bring_up(mixed, 1'b0);
@@ -1404,7 +1456,130 @@ module pvf_tb;
         wait_results(3000);
 
         // guard_count must stay zero in every partition
-        read_status(mixed, 1'b1);
+        guarded = guard_ring();
+        read_status(guarded, 1'b1);
+
+        // traffic outside the frame rule that meets unread words
+        ring_update_pulse(UPDATE_ACCEPTED);
+        clocks_of_clk(100);
+        guard_rounds(guarded);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Overwrite guard
+    // ------------------------------------------------------------------------
+
+    localparam int GUARD_ROUNDS = 40;
+    localparam int GUARD_TRACKS = 40;
+
+    // Weights follow f0 alone and are zero for f0 of 5 or less, so that a
+    // track whose fate at the guard is open adds nothing to the histogram.
+    function automatic ring_t guard_ring();
+        ring_t ring;
+        int    base;
+        ring = random_ring(random_state, 1);
+        for (int part = 0; part < PARTITIONS; part++) begin
+            base = segment(part);
+            for (int j = 0; j < 8; j++) begin
+                for (int i = 0; i < 3; i++)
+                    set_byte(ring, base + WGT_W1 + 8 * (3 * j + i), (i == 0) ? 12 : 0);
+                set_byte(ring, base + WGT_B1 + 8 * j, 0);
+                set_byte(ring, base + WGT_W2 + 8 * j, 16);
+            end
+            set_byte(ring, base + WGT_B2, 0);
+        end
+        return ring;
+    endfunction
+
+    // Each round sends its events back to back and ends within 57 clocks of
+    // its first trk_last, before that event's histogram stream can have
+    // ended. No vertex has been broadcast by then, so each association
+    // engine holds at most the first word of that event.
+    //
+    // Even rounds send Z with a track in every partition, then A, a lone
+    // trk_last B, and C in A's half of the feature memory. No word of A has
+    // been read, so the guard drops every track of C where A has a track.
+    // Odd rounds leave out Z, and the guard may pass one such track of C in
+    // each partition, so those tracks get a weight of zero and an optional
+    // score.
+    task automatic guard_rounds(input ring_t image);
+        slot_t    slot;
+        bit [7:0] holding;
+        int       heavy;
+        int       offset;
+        int       sector;
+        int       first_last;
+        int       tracks;
+        int       swap;
+        int       order [PARTITIONS];
+
+        for (int round = 0; round < GUARD_ROUNDS; round++) begin
+            heavy   = (round / 2) % PARTITIONS;
+            holding = 8'(random_word()) | (8'd1 << heavy);
+            frame_open(FRAME);
+            offset = 0;
+
+            // event Z
+            if (round % 2 == 0) begin
+                foreach (order[part])
+                    order[part] = part;
+                for (int k = PARTITIONS - 1; k > 0; k--) begin
+                    swap = random_range(0, k);
+                    {order[k], order[swap]} = {order[swap], order[k]};
+                end
+                for (int t = 0; t < PARTITIONS; t++)
+                    frame_put(t, track_slot(order[t], random_range(-2048, 2047)));
+                frame_end(PARTITIONS - 1);
+                offset = PARTITIONS;
+            end
+            first_last = (round % 2 == 0) ? PARTITIONS - 1 : -1;
+
+            // event A, with two tracks or more where one of C may pass
+            for (int part = 0; part < PARTITIONS; part++) begin
+                if (!holding[part])
+                    continue;
+                tracks = (round % 2 == 0) ? random_range(1, 2) : random_range(2, 3);
+                for (int n = 0; n < tracks; n++) begin
+                    frame_put(offset, track_slot(part, random_range(-2048, 2047)));
+                    offset++;
+                end
+            end
+            frame_end(offset - 1);
+            if (first_last < 0)
+                first_last = offset - 1;
+
+            // event B
+            frame_end(offset);
+            offset++;
+
+            // event C, mostly in one partition so that its count climbs fast
+            for (int t = 0; t < GUARD_TRACKS; t++) begin
+                sector = (random_range(0, 9) < 8) ? heavy : random_range(0, 7);
+                slot   = track_slot(sector, random_range(-2048, 2047));
+                if (holding[sector] && round % 2 == 0) begin
+                    slot[98] = 1'b1;
+                end else if (holding[sector]) begin
+                    slot[99]    = 1'b1;
+                    slot[31:24] = 8'(random_range(-128, 5));
+                end
+                frame_put(offset + t, slot);
+            end
+            frame_end(offset + GUARD_TRACKS - 1);
+            if (offset + GUARD_TRACKS - 1 - first_last > 57)
+                bench_error("guard: the round ends too late");
+            void'(frame_queue());
+            void'(queue_idle(FRAME));
+
+            if (round % 10 == 9) begin
+                wait_queue();
+                wait_results(3000);
+                read_status(image, 1'b1);
+            end
+        end
+        $display("guard drops by partition: %p", guard_drops);
+        foreach (guard_drops[part])
+            if (guard_drops[part] < 128)
+                bench_error($sformatf("guard: partition %0d reached only %0d drops", part, guard_drops[part]));
     endtask
 
     // ========================================================================
@@ -1454,11 +1629,35 @@ module pvf_tb;
         displaced = random_ring(random_state, 1);
         read_status(displaced, 1'b1);
 
-        // accepted again once the epoch has been used
+        // Accepted again once the epoch has been used. Every unit must still
+        // report the old epoch until the first event of the new one.
         ring_update_pulse(UPDATE_ACCEPTED);
         clocks_of_clk(100);
+        displaced = random_ring(random_state, 1);
+        read_status(displaced, 1'b1);
         void'(queue_uniform(468));
         void'(queue_uniform(300));
+        wait_queue();
+        wait_results(3000);
+
+        // an accepted update followed at once by a shift: every segment must
+        // take it, and the events after it use the new set
+        second_set = random_ring(random_state, 1);
+        ring_load(second_set);
+        clocks_of_clk(100);
+        @(negedge clk_ring);
+        ring_update = 1'b1;
+        @(posedge clk_ring);
+        model_update($realtime);
+        @(negedge clk_ring);
+        ring_update = 1'b0;
+        ring_shift  = 1'b1;
+        ring_in     = second_set[RING_BITS - 1];
+        @(negedge clk_ring);
+        ring_shift  = 1'b0;
+        clocks_of_clk(100);
+        void'(queue_uniform(100));
+        void'(queue_uniform(100));
         wait_queue();
         wait_results(3000);
     endtask
@@ -1605,6 +1804,21 @@ module pvf_tb;
         if (last_vertex_model[16] != 1'b0)
             bench_error("events after both resets were meant to run in epoch 0");
 
+        // Ring reset alone while every partition status is zero, and a read
+        // with ring_shift sampled at the sixth edge after the release, the
+        // first one after the five ring clocks that the reset needs.
+        wait_ring_idle();
+        @(negedge clk_ring);
+        rst_ring_n = 1'b0;
+        model_ring_reset();
+        #(reset_ns);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        repeat (5)
+            @(posedge clk_ring);
+        ring_ready_time = $realtime;
+        read_status(random_ring(random_state, 1), 1'b0);
+
         // new coefficients accepted after the padded load
         wait_ring_idle();
         ring_update_pulse(UPDATE_ACCEPTED);
@@ -1673,6 +1887,63 @@ module pvf_tb;
         wait_queue();
         wait_results(3000);
         read_status(default_ring(), 1'b1);
+
+        // test mode with the core held in reset
+        test_mode_ring();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ring in test mode
+    // ------------------------------------------------------------------------
+
+    // In test mode clk_ring is clk_scan, so ring_out may change only after a
+    // rising edge of clk_scan. It is sampled a quarter and three quarters of
+    // a period after each rising edge, and both samples must agree. The
+    // configuration bits read back are the defaults of both resets.
+    task automatic test_mode_ring();
+        ring_t contents;
+        ring_t expected;
+        logic  early;
+        int    base;
+
+        assert_both_resets();
+        #(reset_ns);
+        test_mode = 1'b1;
+        #(reset_ns);
+        rst_ring_n = 1'b1;
+        repeat (10)
+            @(posedge clk_scan);
+
+        contents = '0;
+        for (int n = 0; n <= RING_BITS; n++) begin
+            #(scan_ns / 4.0);
+            early = ring_out;
+            if ($isunknown(early))
+                error("ring_out is unknown in test mode");
+            if (n >= 1)
+                contents[RING_BITS - n] = early;
+            ring_shift = (n < RING_BITS);
+            ring_in    = 1'b0;
+            #(scan_ns / 2.0);
+            if (ring_out !== early)
+                error($sformatf("test mode: ring_out changed between rising edges of clk_scan at shift %0d", n));
+            @(posedge clk_scan);
+        end
+        ring_shift = 1'b0;
+
+        // configuration fields
+        expected = default_ring();
+        for (int position = PLL_DIV; position < TOP_BITS; position++)
+            if (contents[position] != expected[position])
+                error($sformatf("test mode: top segment bit %0d reads %0d, expected %0d",
+                                position, contents[position], expected[position]));
+        for (int part = 0; part < PARTITIONS; part++) begin
+            base = segment(part);
+            for (int position = WGT_W1; position < SEGMENT_BITS; position++)
+                if (contents[base + position] != expected[base + position])
+                    error($sformatf("test mode: partition %0d bit %0d reads %0d, expected %0d",
+                                    part, position, contents[base + position], expected[base + position]));
+        end
     endtask
 
     // ========================================================================

@@ -23,7 +23,8 @@ package pvf_tb_pkg;
     typedef bit [RING_BITS-1:0] ring_t;
     typedef bit [83:0]          vertex_t;
     typedef bit [20:0]          lane_t;
-    typedef bit [97:0]          slot_t;
+    typedef bit [99:0]          slot_t;
+    typedef bit [49:0]          track_t;
 
     // ========================================================================
     // Top segment
@@ -226,17 +227,25 @@ package pvf_tb_pkg;
     // One event
     // ========================================================================
 
-    // Tracks are the track words with trk_valid, in arrival order. Lanes are
-    // returned in order of partition, then index.
+    // Tracks are the track words with trk_valid, in arrival order. Bit 48
+    // marks a track that the overwrite guard must drop, and bit 49 one of a
+    // group of which the guard keeps at most one in each partition. The
+    // router counts and indexes both kinds. A dropped track adds no weight
+    // and gets no score. The lanes of the bit 49 tracks are returned apart in
+    // spare, and spare_weight counts those of them with a non-zero weight.
+    // Lanes are returned in order of partition, then index.
     function automatic void evaluate_event(
         input  ring_t     config_ring,
-        ref    bit [47:0] tracks[$],
+        ref    track_t    tracks[$],
         input  int        event_number,
         input  bit        epoch,
         output vertex_t   vertex,
         ref    lane_t     lanes[$],
         output int        dropped,
-        output int        weight_nonzero
+        output int        weight_nonzero,
+        output int        guarded[PARTITIONS],
+        ref    lane_t     spare[$],
+        output int        spare_weight
     );
         /* verilator no_inline_task */
         partition_t coef[PARTITIONS];
@@ -248,6 +257,7 @@ package pvf_tb_pkg;
         int         track_part[$];
         int         track_index[$];
         int         track_word[$];
+        bit         track_spare[$];
         int         x[4];
         int         sector;
         int         part;
@@ -264,8 +274,9 @@ package pvf_tb_pkg;
         bit [20:0]  lane;
 
         for (int p = 0; p < PARTITIONS; p++) begin
-            coef[p]  = partition_coefficients(config_ring, p);
-            count[p] = 0;
+            coef[p]    = partition_coefficients(config_ring, p);
+            count[p]   = 0;
+            guarded[p] = 0;
             for (int b = 0; b < BINS; b++)
                 histogram[p][b] = 0;
         end
@@ -277,7 +288,9 @@ package pvf_tb_pkg;
         accepted       = 0;
         dropped        = 0;
         weight_nonzero = 0;
+        spare_weight   = 0;
         lanes.delete();
+        spare.delete();
 
         // routing with spill, weights, histograms
         for (int t = 0; t < tracks.size(); t++) begin
@@ -296,11 +309,19 @@ package pvf_tb_pkg;
                 dropped++;
                 continue;
             end
+            if (tracks[t][48]) begin
+                guarded[part]++;
+                count[part]++;
+                accepted++;
+                continue;
+            end
             x[0] = track_byte(tracks[t], 0);
             x[1] = track_byte(tracks[t], 1);
             x[2] = track_byte(tracks[t], 2);
             x[3] = 0;
             weight = network(coef[part].weight, x);
+            if (weight != 0 && tracks[t][49])
+                spare_weight++;
             if (weight != 0)
                 weight_nonzero++;
             bin = bin_of(track_z0(tracks[t]));
@@ -308,6 +329,7 @@ package pvf_tb_pkg;
             track_part.push_back(part);
             track_index.push_back(accepted);
             track_word.push_back(t);
+            track_spare.push_back(tracks[t][49]);
             count[part]++;
             accepted++;
         end
@@ -358,7 +380,10 @@ package pvf_tb_pkg;
                 x[3]     = (distance > 127) ? 127 : distance;
                 score    = network(coef[p].assoc, x);
                 lane     = {3'(p), 9'(track_index[k]), 8'(score), 1'(score >= coef[p].score_min)};
-                lanes.push_back(lane);
+                if (track_spare[k])
+                    spare.push_back(lane);
+                else
+                    lanes.push_back(lane);
             end
         end
     endfunction

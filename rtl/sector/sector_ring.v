@@ -115,8 +115,11 @@ module sector_ring (
     // ------------------------------------------------------------------------
 
     // A ring reset alone leaves this register alone. The toggle tells the core
-    // that an update has been taken.
-    wire accept = ring_update & ~ring_shift & ~rst_ring;
+    // that an update has been taken. The top has already refused a pulse that
+    // came with a shift, and its accepted pulse can arrive together with the
+    // first shift after it, so ring_shift must not gate it here. The register
+    // then samples the segment before that shift moves it.
+    wire accept = ring_update & ~rst_ring;
 
     wire update_clk;
 
