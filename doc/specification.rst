@@ -135,7 +135,9 @@ merges the eight streams onto four east lanes and adds the partition number.
 
 The ingress never overwrites a feature word that either engine has not yet
 read. A track that would is dropped and counted in ``guard_count``, and the
-partition's count does not advance. A word counts as read once the
+partition's count does not advance. Such a track still counts in the vertex
+word's ``count`` and ``spill`` and keeps its index, but it adds no weight and
+gets no score. A word counts as read once the
 association engine has fetched it into its own register. Under
 the frame rule of the interface document this cannot happen: the worst burst
 (64 tracks of one partition in the last 64 clocks of a frame, then a full
@@ -268,7 +270,8 @@ the source should follow a core reset with an empty event. Coefficients
 already loaded stay valid.
 
 A ring reset alone returns the ring shift registers to their defaults and
-clears the refused flags. The update registers, the PLL settings and the
+clears the refused flags. It ends within five ``clk_ring`` edges of
+``rst_ring_n`` rising, and the ring takes ``ring_shift`` from the sixth. The update registers, the PLL settings and the
 core are unaffected. Only both resets together return the update registers
 and the PLL settings to their defaults.
 
@@ -278,7 +281,9 @@ the core in reset), lock, core reset release, coefficients, then events.
 4.3 Modes
 ---------
 
-``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1
+``func`` has ``test_mode`` 0 and ``scan_en`` 0. With ``test_mode`` 1 and
+``scan_en`` 0 the design works as in ``func``, with both core and ring
+logic on ``clk_scan``. ``shift`` has ``test_mode`` 1
 and ``scan_en`` 1, with every chain shifting at 100 MHz. In test mode the
 memory write enables are held off. Leaving shift requires both resets.
 
