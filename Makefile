@@ -286,11 +286,11 @@ check-model:
 # because a run empties its folder first.
 .PHONY: function-top function-sector
 function-top:
-	signoff run signoff/pvf_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/pvf_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_top.function
 
 function-sector:
-	signoff run signoff/pvf_sector.toml --only lock,design,bench,mutants \
+	signoff run signoff/pvf_sector.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_sector.function
 
 # The top's early sign-off runs on its synthesized netlist, which is built on
