@@ -2017,7 +2017,9 @@ module pvf_tb;
         // (clk_ref at the top, clk in the partition), so the reference period
         // is taken from +ref_ns only.
         void'($value$plusargs("ref_ns=%f", ref_ns));
-        ring_ns = (test_name == "latency") ? 20.0 : 4.0;
+        // The workload gives the activity for power, which wants every clock at
+        // or below its specified rate.
+        ring_ns = (test_name == "latency" || test_name == "workload") ? 20.0 : 4.0;
         void'($value$plusargs("ring_ns=%f", ring_ns));
         void'($value$plusargs("lock_ns=%f", lock_ns));
         clk_ns          = ref_ns / 27.0;
