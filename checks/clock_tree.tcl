@@ -1,0 +1,132 @@
+# ============================================================================
+# clock_tree.tcl  clock skew, insertion delay and tree slew
+# ============================================================================
+
+set level   $::env(LEVEL)
+set mode    $::env(MODE)
+set corner  $::env(CORNER)
+set summary $::env(CLOCK_SUMMARY)
+
+foreach file [list $::env(LAYOUT) $::env(MODE_SDC) $::env(PARASITICS)] {
+    if {![file readable $file]} {
+        error "cannot read $file"
+    }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+set_thread_count $::env(FLOW_THREADS)
+if {[string match *.odb $::env(LAYOUT)]} {
+    read_db $::env(LAYOUT)
+} else {
+    read_def $::env(LAYOUT)
+}
+
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(PARASITICS)
+set parasitics [file tail $::env(PARASITICS)]
+
+set out [open $summary w]
+set failures 0
+proc result {ok text} {
+    global failures out
+    puts $out "[expr {$ok ? "PASS" : "FAIL"}]  $text"
+    if {!$ok} {
+        incr failures
+    }
+}
+puts $out "NOTE  $level $mode $corner, parasitics $parasitics"
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Registers stand within 5% of the period or 30 ps of their clock's mean
+# arrival, whichever is larger, and the partition's mean insertion delay
+# within 30 ps of the latency that its timing views assume. A partition's
+# registers are held to the spine's in flat timing, which sees both.
+set skew_share      0.05
+set skew_floor_ps   30.0
+set latency_margin  30.0
+set view_latency    [dict create {*}$::env(TREE_LATENCY)]
+
+source [file join [file dirname [info script]] clock_slew.tcl]
+set slew_limit [clock_path_limit $::env(MODE_SDC)]
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+
+proc clock_names {pin} {
+    lmap clock [get_property $pin clocks] {get_name $clock}
+}
+
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    foreach clock [clock_names $pin] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {$cell ne "pvf_sector"} {
+            dict lappend sinks $clock [list [get_full_name $pin] $arrival]
+        }
+    }
+}
+result [expr {[dict size $sinks] > 0}] "[dict size $sinks] clocks reach registers ([dict keys $sinks])"
+
+set mean_arrival [dict create]
+foreach clock [lsort [dict keys $sinks]] {
+    set entries  [dict get $sinks $clock]
+    set arrivals [lmap entry $entries {lindex $entry 1}]
+    set mean     [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set early    [tcl::mathfunc::min {*}$arrivals]
+    set late     [tcl::mathfunc::max {*}$arrivals]
+    dict set mean_arrival $clock $mean
+    set period   [get_property [get_clocks $clock] period]
+    set window   [expr {max($skew_share * $period, $skew_floor_ps)}]
+    set outside  [lsearch -all -inline -index 1 -real -not [lmap entry $entries {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean) <= $window}]
+    }] 1]
+    result [expr {[llength $outside] == 0}] [format \
+        "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps, %d outside %.1f ps of the mean%s" \
+        $clock [llength $entries] $early $late $mean [expr {$late - $early}] [llength $outside] $window \
+        [expr {[llength $outside] ? " (first [lindex $outside 0 0])" : ""}]]
+}
+
+if {$level eq "pvf_sector" && [dict exists $mean_arrival clk] && [dict exists $view_latency $corner]} {
+    set target [dict get $view_latency $corner]
+    set mean   [dict get $mean_arrival clk]
+    result [expr {abs($mean - $target) <= $latency_margin}] \
+        [format "clk mean insertion %.1f ps is within %.0f ps of the views' %.0f ps" $mean $latency_margin $target]
+}
+
+# ----------------------------------------------------------------------------
+# Slew on the clock tree
+# ----------------------------------------------------------------------------
+
+lassign [clock_tree_slew $slew_limit] pins worst worst_pin over
+if {$slew_limit eq ""} {
+    puts $out [format "NOTE  %d clock tree pins, worst slew %.1f ps at %s, no set_max_transition -clock_path in %s" \
+        $pins $worst $worst_pin [file tail $::env(MODE_SDC)]]
+} else {
+    result [expr {[llength $over] == 0}] [format \
+        "%d clock tree pins, worst slew %.1f ps at %s, %d over the limit of %s ps%s" \
+        $pins $worst $worst_pin [llength $over] $slew_limit \
+        [expr {[llength $over] ? " (first [lindex $over 0])" : ""}]]
+}
+result [expr {$pins > 0}] "$pins pins on the clock tree"
+
+puts $out "clock tree $level $mode $corner: $failures failures"
+close $out
+puts [exec cat $summary]
+exit [expr {$failures > 0}]

@@ -1,0 +1,192 @@
+# ============================================================================
+# flat_timing.tcl  top and partitions timed flat with parasitics
+# ============================================================================
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set summary $::env(FLAT_SUMMARY)
+
+foreach variable {FLAT_TOP_NETLIST FLAT_SECTOR_NETLIST FLAT_TOP_SPEF FLAT_SECTOR_SPEF FLAT_SDC} {
+    if {![file readable $::env($variable)]} {
+        error "$variable: cannot read $::env($variable)"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Views and netlists
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+set_thread_count $::env(FLOW_THREADS)
+
+# The partition netlist is read first, so that pvf_sector links to its
+# gates and not to an abstract.
+read_verilog $::env(FLAT_SECTOR_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier pvf_top
+
+set sectors {}
+for {set index 0} {$index < 8} {incr index} {
+    set sector [get_cells -quiet u_sector_$index]
+    if {[llength $sector] != 1} {
+        error "no partition instance u_sector_$index"
+    }
+    lappend sectors $sector
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach sector $sectors {
+    read_spef -path [get_full_name $sector] $::env(FLAT_SECTOR_SPEF)
+}
+
+# Drivers of nets without a load (unused outputs and inputs) carry no
+# parasitics in an extraction, so only loaded nets are counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+        continue
+    }
+    set name [string trim $line]
+    if {$section eq "" || $name eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $driver]
+    }
+    if {[llength $net] == 0} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+        lappend unannotated "$section $name"
+    }
+}
+puts "[llength $unannotated] loaded drivers without full parasitics: [lrange $unannotated 0 9]"
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set report_dir [file dirname $summary]
+set stem       $report_dir/flat_${mode}_${corner}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > ${stem}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > ${stem}_hold.rpt
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+
+# ----------------------------------------------------------------------------
+# Clock arrival across the boundary
+# ----------------------------------------------------------------------------
+
+# The registers of every partition must see each clock together with the
+# spine's, within 5% of the period or 30 ps of the spine's mean arrival.
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set name  [get_full_name $pin]
+    set group [expr {[regexp {^(u_sector_\d+)/} $name -> sector] ? $sector : "spine"}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        dict lappend arrivals [get_name $clock] $group $arrival
+    }
+}
+set skew_lines {}
+set skew_failed 0
+dict for {clock entries} $arrivals {
+    set groups [dict create]
+    foreach {group arrival} $entries {
+        dict lappend groups $group $arrival
+    }
+    if {![dict exists $groups spine] || [dict size $groups] < 2} {
+        continue
+    }
+    set spine  [dict get $groups spine]
+    set mean   [expr {[tcl::mathop::+ {*}$spine] / double([llength $spine])}]
+    set window [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+    foreach group [lsort [dict keys $groups]] {
+        if {$group eq "spine"} {
+            continue
+        }
+        set values [dict get $groups $group]
+        set offset [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
+        set ok [expr {abs($offset) <= $window}]
+        set skew_failed [expr {$skew_failed || !$ok}]
+        lappend skew_lines [format "%s  %s %s: %s registers of %s %+.1f ps from the spine's mean %.1f, within %.1f" \
+            [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $group $clock $offset $mean $window]
+    }
+}
+
+# The partitions' clock pins are seen here with their real loads, which the
+# top's abstract view does not give.
+source [file join [file dirname [info script]] clock_slew.tcl]
+set slew_limit [clock_path_limit $::env(FLAT_SDC)]
+lassign [clock_tree_slew $slew_limit] tree_pins worst_slew worst_pin slew_over
+
+set out [open $summary w]
+puts $out [format "%-6s %-4s setup WNS %9.1f ps  TNS %11.1f ps  hold WNS %9.1f ps  TNS %11.1f ps" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+set failed $skew_failed
+foreach line $skew_lines {
+    puts $out $line
+}
+if {$slew_limit eq ""} {
+    puts $out [format "NOTE  %s %s: %d clock tree pins, worst slew %.1f ps at %s, no clock-path limit" \
+        $mode $corner $tree_pins $worst_slew $worst_pin]
+} else {
+    set slew_ok [expr {[llength $slew_over] == 0}]
+    set failed [expr {$failed || !$slew_ok}]
+    puts $out [format "%s  %s %s: %d clock tree pins, worst slew %.1f ps at %s, %d over %s ps" \
+        [expr {$slew_ok ? "PASS" : "FAIL"}] $mode $corner $tree_pins $worst_slew $worst_pin \
+        [llength $slew_over] $slew_limit]
+}
+if {[llength $unannotated] > 0} {
+    puts $out "FAIL  $mode $corner: [llength $unannotated] loaded drivers without full parasitics, first [lindex $unannotated 0 1]"
+    set failed 1
+}
+if {$setup_wns < 0} {
+    puts $out "FAIL  $mode $corner: setup slack [format %.1f $setup_wns] ps"
+    set failed 1
+}
+if {$hold_wns < 0} {
+    puts $out "FAIL  $mode $corner: hold slack [format %.1f $hold_wns] ps"
+    set failed 1
+}
+if {!$failed} {
+    puts $out "PASS  $mode $corner: no negative slack"
+}
+close $out
+puts [exec cat $summary]
+exit $failed
