@@ -48,6 +48,7 @@ endef
 # timing aim and its report of failing paths.
 export FLOW_HOOK_POST_SDC     = $(CURDIR)/tools/pnr_post_sdc.tcl
 export FLOW_HOOK_REPORT_PATHS = $(CURDIR)/tools/pnr_report_paths.tcl
+export FLOW_HOOK_TOP_CTS      = $(CURDIR)/tools/pnr_top_cts.tcl
 
 # $(call layout,script,log)
 define layout
