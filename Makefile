@@ -105,7 +105,9 @@ SECTOR_GLOBAL_FILES := $(FLOW_BASE) flow/pvf_sector/global_place.tcl flow/common
   flow/common/flow_checks.tcl
 SECTOR_PLACE_FILES := $(FLOW_BASE) flow/pvf_sector/place.tcl flow/pvf_sector/report_modes.tcl \
   $(FLOW_HOOK_REPORT_PATHS)
-SECTOR_SETTINGS   := $(foreach v,$(sort $(filter SECTOR_%,$(.VARIABLES))),$(v)=$($(v)))
+# Variables that a recursive make inherits from the environment are left out,
+# so that a stage hashes alike whichever make started it.
+SECTOR_SETTINGS   := $(foreach v,$(sort $(filter SECTOR_%,$(.VARIABLES))),$(if $(filter environment%,$(origin $(v))),,$(v)=$($(v))))
 
 export FLOW_COMMON   = $(CURDIR)/flow/common
 export SECTOR_FLOW   = $(CURDIR)/flow/pvf_sector

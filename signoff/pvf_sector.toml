@@ -7,7 +7,7 @@ design  = "designs/pvf_sector.json"
 
 [files]
 synth = "build/synth/pvf_sector/pvf_sector.v"
-def   = "build/pvf_sector/4_place.def"
+def   = "build/pvf_sector/8_final.def"
 gds   = "build/pvf_sector/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -62,6 +62,15 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench shifts the ring at 4 ns unless told, and sign-off prices it at
+# the specified 20 ns.
+[power]
+workload = "test=workload +ring_ns=20"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -90,6 +99,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan ports are declared in the RTL and the layout flow stitches the chains to them"
 
+# lockup latches where a chain passes from one clock tree to the other
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan stitch puts a lockup latch where a chain passes between the clk and clk_ring trees, so that shift keeps its hold margin"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -112,3 +127,10 @@ scheme = "qualified"
 from   = ["u_ring.update_bits"]
 to     = ["u_ring.wgt_coef", "u_ring.asc_coef"]
 reason = "the update register is stable whenever a bank loads, because the load enable follows the local synchronizer of the update toggle or the core reset"
+
+# chain ends at the scan outputs, which the functional mode times on clk_ring
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "a scan output carries the last flop of its chain, which the stitch picks by place, and is used only in shift, when clk_scan drives both clock ports; outside shift the scan enable deselects every input that it reaches"

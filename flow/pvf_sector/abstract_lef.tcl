@@ -4,11 +4,16 @@
 
 source $::env(FLOW_COMMON)/read_views.tcl
 
-read_db $::env(STAGE_DIR)/4_place.odb
+# The placed views serve the top until the partition is routed.
+set stage 4_place
+if {[info exists ::env(VIEW_STAGE)]} {
+    set stage $::env(VIEW_STAGE)
+}
+read_db $::env(STAGE_DIR)/$stage.odb
 
 # Every routing layer of the partition is closed over the whole die, so the
 # top routes over it on M7 only. Layers that hold no shape yet (M3 before
-# routing) get their blockage here.
+# routing) get their blockage here too.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set tech  [ord::get_db_tech]

@@ -6,8 +6,8 @@
 # Constraints
 # ----------------------------------------------------------------------------
 
-export SECTOR_FUNC_SDC         ?= constraints/pvf_sector_func.sdc
-export SECTOR_SHIFT_SDC        ?= constraints/pvf_sector_shift.sdc
+export SECTOR_FUNC_SDC           ?= constraints/pvf_sector_func.sdc
+export SECTOR_SHIFT_SDC          ?= constraints/pvf_sector_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -15,47 +15,48 @@ export SECTOR_SHIFT_SDC        ?= constraints/pvf_sector_shift.sdc
 
 # Die in um, on the site grid (0.054 x 0.270). The sizes are derived from
 # 52% utilization of cells, taps and macros after scan and repair growth.
-export SECTOR_DIE_WIDTH         ?= 94.176
-export SECTOR_DIE_HEIGHT        ?= 72.90
-export SECTOR_CORE_MARGIN       ?= 1.08
-export SECTOR_UTIL_TARGET       ?= 52
+export SECTOR_DIE_WIDTH          ?= 94.176
+export SECTOR_DIE_HEIGHT         ?= 72.90
+export SECTOR_CORE_MARGIN        ?= 1.08
+export SECTOR_UTIL_TARGET        ?= 52
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-export SECTOR_MACRO_HALO        ?= 2.16
-export SECTOR_HIST_GAP          ?= 23.76
-export SECTOR_HIST_Y            ?= 5.40
+export SECTOR_MACRO_HALO         ?= 2.16
+export SECTOR_HIST_GAP           ?= 23.76
+export SECTOR_HIST_Y             ?= 5.40
 
 # ----------------------------------------------------------------------------
 # Taps and power grid
 # ----------------------------------------------------------------------------
 
-export SECTOR_TAP_DISTANCE      ?= 25
-export SECTOR_STRAP_PITCH       ?= 5.40
+export SECTOR_TAP_DISTANCE       ?= 25
+export SECTOR_STRAP_PITCH        ?= 5.40
+export SECTOR_MEMORY_STRAP_PITCH ?= 1.08
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-export SECTOR_PIN_LAYER         ?= M5
-export SECTOR_PIN_EDGE_MARGIN   ?= 2.16
+export SECTOR_PIN_LAYER          ?= M5
+export SECTOR_PIN_EDGE_MARGIN    ?= 2.16
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export SECTOR_PLACE_DENSITY     ?= 0.65
-export SECTOR_SCAN_CHAINS       ?= 4
-export SECTOR_SYNC_FIRST_STAGE  ?= *sync*.stage_0*
+export SECTOR_PLACE_DENSITY      ?= 0.65
+export SECTOR_SCAN_CHAINS        ?= 4
+export SECTOR_SYNC_FIRST_STAGE   ?= *sync*.stage_0*
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export SECTOR_MIN_LAYER         ?= M2
-export SECTOR_MAX_LAYER         ?= M6
+export SECTOR_MIN_LAYER          ?= M2
+export SECTOR_MAX_LAYER          ?= M6
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -63,4 +64,4 @@ export SECTOR_MAX_LAYER         ?= M6
 
 # Clock tree insertion delay in ps that the views assume until the tree is
 # built, by corner.
-export SECTOR_TREE_LATENCY      ?= ss 180 tt 130 ff 100
+export SECTOR_TREE_LATENCY       ?= ss 180 tt 130 ff 100

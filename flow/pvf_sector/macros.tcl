@@ -36,7 +36,31 @@ proc snap {value origin step} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
+# The memory pins are M4 rectangles on the 48 nm pitch of the M4 tracks, so
+# a memory whose origin is off that grid leaves every pin without an access
+# point in detailed routing (DRT-0073). The origin is moved down onto it.
+proc track_snap {inst y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set origin [lindex [$grid getGridY] 0]
+    set pitch  [expr {[lindex [$grid getGridY] 1] - $origin}]
+    set pin_y ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+    }
+    set position [expr {round($y * $dbu)}]
+    set offset [expr {($position + $pin_y - $origin) % $pitch}]
+    expr {($position - $offset) / double($dbu)}
+}
+
 proc place_memory {inst x y orientation} {
+    set y [track_snap $inst $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation $orientation -exact
     $inst setPlacementStatus LOCKED

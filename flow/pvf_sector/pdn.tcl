@@ -30,10 +30,17 @@ add_pdn_connect -grid sector -layers {M5 M6}
 # Memories
 # ----------------------------------------------------------------------------
 
-# The register files have their supply on M4 bars, which the M5 straps cross.
+# The register files have their supply on M4 bars. The core straps cross
+# each memory only once a rail, which left 1.2% of static drop at the
+# histogram memories against the partition's 1%, so each memory gets M5
+# straps of its own at a fifth of the core pitch.
 set halo $::env(SECTOR_MACRO_HALO)
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_.*} \
     -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 \
+    -pitch $::env(SECTOR_MEMORY_STRAP_PITCH) -offset 0.300
+add_pdn_connect -grid memories -layers {M2 M5}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

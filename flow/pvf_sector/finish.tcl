@@ -1,0 +1,36 @@
+# ============================================================================
+# finish.tcl  pvf_sector fill, checks and final views
+# ============================================================================
+
+source $::env(FLOW_COMMON)/read_views.tcl
+source $::env(FLOW_COMMON)/hooks.tcl
+
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $stage_dir/reports
+
+read_db $stage_dir/7_eco.odb
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(SECTOR_FILL_CELLS)
+global_connect
+check_placement
+check_antennas -report_file $report_dir/8_final_antenna.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the session.
+save_stage 8_final
+write_verilog -remove_cells $::env(SECTOR_FILL_CELLS) $stage_dir/8_final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so every corner's file holds the
+# same extraction under its own name.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {ss tt ff} {
+    write_spef $stage_dir/8_final_$corner.spef
+}
