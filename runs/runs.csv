@@ -6,3 +6,8 @@ S4,pvf_sector,place,pre-306c42a,86.40x67.23,+26.1,0,-20.5,0,,,61.7,15421,N_MAC 1
 S5,pvf_sector,place,306c42a,94.176x72.90,+35.7,0,+4.6,0,,2597,52.2,15406,N_MAC 12; outline re-derived; global-route estimate +45.5 ps
 T0,pvf_top,place,pre-8e7cab8,480.654x243.0,-172,,,,,,,,stand-in partition 110.16x86.40; vertex-finder kernel products and east half sum too long in the RTL
 T1,pvf_top,place,8e7cab8,416.718x216.0,+28.9,0,+15.0,0,,2424,11.0,17098,partition 94.176x72.90; spine 59.94 um; 231 nets past the PLL
+B1,pvf_sector,cts,pre-ea5b8d3,94.176x72.90,+28.9,,-16.4,,,,,,hold repair ran out of buffers at the memory data pins (wclk at 149 ps behind two 25 fF pins on one leaf)
+B2,pvf_sector,detailed route,pre-ea5b8d3,94.176x72.90,,,,0,,,,,199 feature-memory pins without access point; macro origin off the M4 track grid
+B3,pvf_sector,signoff,pre-ea5b8d3,94.176x72.90,+146.0,0,+11.0,0,0,,58.1,19881,first whole sign-off; IR 1.23% VDD at u_hist_ram_1
+B4,pvf_sector,signoff --only,pre-ea5b8d3,94.176x72.90,+132.8,0,+10.9,0,0,3626,,,memory-grid M5 straps; IR 0.42%; two slew misses on delay-cell outputs
+B5,pvf_sector,signoff,ea5b8d3,94.176x72.90,+132.8,0,+13.2,0,0,2883,56.4,19394,whole sign-off OPEN on record only; power 25.6 mW
