@@ -319,7 +319,9 @@ The partition's clock tree targets an insertion delay of 180 ps at SS,
 130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings
 each partition's ``clk`` pin that much ahead of the spine's own registers,
 so registers on both sides of a boundary see the clock together within the
-port skew that the sign-off allows.
+port skew that the sign-off allows. The routed partition of run B5 measures
+149, 110 and 90 ps at SS, TT and FF, and its Liberty views carry those
+figures, so the top balances against the views rather than the targets.
 
 6. Floorplan and clocking
 =========================
