@@ -11,3 +11,4 @@ B2,pvf_sector,detailed route,pre-ea5b8d3,94.176x72.90,,,,0,,,,,199 feature-memor
 B3,pvf_sector,signoff,pre-ea5b8d3,94.176x72.90,+146.0,0,+11.0,0,0,,58.1,19881,first whole sign-off; IR 1.23% VDD at u_hist_ram_1
 B4,pvf_sector,signoff --only,pre-ea5b8d3,94.176x72.90,+132.8,0,+10.9,0,0,3626,,,memory-grid M5 straps; IR 0.42%; two slew misses on delay-cell outputs
 B5,pvf_sector,signoff,ea5b8d3,94.176x72.90,+132.8,0,+13.2,0,0,2883,56.4,19394,whole sign-off OPEN on record only; power 25.6 mW
+B6,pvf_sector,signoff,22f1c12,94.176x72.90,+132.8,0,+13.2,0,0,2883,56.4,19394,SIGNOFF PASS; 28 checks passed
