@@ -14,7 +14,7 @@ create_generated_clock -name clk -source [get_ports clk_ref] -multiply_by 27 \
     [get_pins u_pll/clk_out]
 
 # Forwarded copies of clk for the link receiver and the next stage. Their
-# data is budgeted against clk itself, so these clocks capture nothing.
+# data keeps its budget against clk and is timed against them too (below).
 create_generated_clock -name clk_fwd_west -source [get_pins u_pll/clk_out] \
     -master_clock clk -divide_by 1 [get_ports clk_fwd_west]
 create_generated_clock -name clk_fwd_east -source [get_pins u_pll/clk_out] \
@@ -73,6 +73,15 @@ set_input_delay  {*}$core_edge -min 0   $track_inputs
 set_output_delay {*}$core_edge -max 460 $result_outputs
 set_output_delay {*}$core_edge -min 0   $result_outputs
 
+# The receiver launches the tracks on clk_fwd_west and the next stage takes
+# the results on clk_fwd_east, so the same budgets are timed against those
+# clocks at their pins too. This holds each forwarded clock to the mean
+# arrival at the port registers.
+set_input_delay  -clock clk_fwd_west -add_delay -max 370 $track_inputs
+set_input_delay  -clock clk_fwd_west -add_delay -min 0   $track_inputs
+set_output_delay -clock clk_fwd_east -add_delay -max 460 $result_outputs
+set_output_delay -clock clk_fwd_east -add_delay -min 0   $result_outputs
+
 # ----------------------------------------------------------------------------
 # Configuration ring, clk_ring at the pins
 # ----------------------------------------------------------------------------
@@ -102,6 +111,13 @@ set_output_delay {*}$ring_edge -min 0    [get_ports scan_out[*]]
 # Both resets are synchronized in every domain that they reach. The port to
 # first stage delay is bounded by one period of that domain, and hold does
 # not apply to a synchronized level.
+#
+# The input delays are nominal, because the ports are asynchronous. Without a
+# launching clock the timer counts each synchronizer's first stage as an
+# unconstrained endpoint, although the bound below applies to it.
+set_input_delay 0 -clock clk                 [get_ports rst_n]
+set_input_delay 0 -clock clk_ring -add_delay [get_ports rst_n]
+set_input_delay 0 -clock clk_ring            [get_ports rst_ring_n]
 set_max_delay 924   -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_ring]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_ring_n]

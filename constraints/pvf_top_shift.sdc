@@ -75,6 +75,13 @@ set_input_delay  {*}$scan_edge -min 0    $ring_inputs
 set_output_delay {*}$scan_edge -max 8000 [get_ports ring_out]
 set_output_delay {*}$scan_edge -min 0    [get_ports ring_out]
 
+# The forwarded clocks follow clk_scan through the bypass, and the track and
+# result budgets are timed against them at their pins too.
+set_input_delay  -clock clk_fwd_west -add_delay -max 370 $track_inputs
+set_input_delay  -clock clk_fwd_west -add_delay -min 0   $track_inputs
+set_output_delay -clock clk_fwd_east -add_delay -max 460 $result_outputs
+set_output_delay -clock clk_fwd_east -add_delay -min 0   $result_outputs
+
 # ----------------------------------------------------------------------------
 # Scan ports, clk_scan at the pins
 # ----------------------------------------------------------------------------
@@ -89,6 +96,9 @@ set_output_delay -clock clk_scan -min 0    [get_ports scan_out[*]]
 # ----------------------------------------------------------------------------
 
 # Both resets still pass their synchronizers, now on clk_scan. The port to
-# first stage delay is bounded by one scan period, with hold cut.
+# first stage delay is bounded by one scan period, with hold cut. The input
+# delay is nominal and only gives the first stages a launching clock, as in
+# functional mode.
+set_input_delay 0 -clock clk_scan [get_ports {rst_n rst_ring_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]

@@ -7,7 +7,9 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set chain_count  $::env(SCAN_CHAINS)
-set first_chain   [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set first_chain  [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set strip_count  [expr {[info exists ::env(SCAN_STRIPS)] && $::env(SCAN_STRIPS) ne ""
+                        ? $::env(SCAN_STRIPS) : $chain_count}]
 set lockup       [$db findMaster $::env(SCAN_LOCKUP)]
 set port_buffer  [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
@@ -17,7 +19,8 @@ set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
 # ----------------------------------------------------------------------------
 
 # The root of a clock pin is the port reached back through clock gates,
-# buffers and inverters.
+# buffers and inverters. A clock mux has neither pin (an OA222 after
+# synthesis), so its output net is the root of its own tree.
 proc clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -40,7 +43,7 @@ proc clock_root {iterm} {
             set clock_pin [$driver findITerm A]
         }
         if {$clock_pin eq "NULL"} {
-            break
+            return [$net getName]
         }
         set net [$clock_pin getNet]
     }
@@ -65,7 +68,9 @@ foreach inst [$block getInsts] {
 
 # Each domain is walked in vertical strips, north and south in turn, and the
 # domains follow one another, so the chains cross between clock trees as
-# seldom as possible. The walk is then cut into chains of equal length.
+# seldom as possible. The walk is then cut into chains of equal length. The
+# strip count defaults to the chain count. A single chain needs more strips,
+# because one strip is walked by height alone and zigzags across the die.
 proc strip_walk {flops strips} {
     set by_x [lsort -integer -index 1 [lmap flop $flops {
         list $flop {*}[centre $flop]
@@ -89,7 +94,7 @@ foreach domain [lsort -command {apply {{a b} {
     upvar #0 domains domains
     expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
 }}} [dict keys $domains]] {
-    foreach flop [strip_walk [dict get $domains $domain] $chain_count] {
+    foreach flop [strip_walk [dict get $domains $domain] $strip_count] {
         lappend walk $flop
         dict set flop_domain $flop $domain
     }

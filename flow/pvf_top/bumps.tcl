@@ -11,6 +11,16 @@ set bump_pitch  $::env(TOP_BUMP_PITCH)
 set bump_pad    $::env(TOP_BUMP_PAD)
 set bump_margin $::env(TOP_BUMP_MARGIN)
 
+# M9 may be at most 2 um wide, so each pad is drawn as parallel fingers
+# across its width, and the straps under a bump column are those fingers.
+set finger_count $::env(TOP_BUMP_FINGERS)
+set finger_width $::env(TOP_BUMP_FINGER)
+set finger_pitch [expr {($bump_pad - $finger_width) / ($finger_count - 1)}]
+set fingers {}
+for {set finger 0} {$finger < $finger_count} {incr finger} {
+    lappend fingers [expr {($finger - ($finger_count - 1) / 2.0) * $finger_pitch}]
+}
+
 set bump_sites {
     { 0  -1  VDDA    }
     { 0   0  VDDA    }
@@ -50,9 +60,10 @@ for {set row [expr {-$half_rows}]} {$row <= $half_rows} {incr row} {
 # ----------------------------------------------------------------------------
 
 # The list is written out for the drop analysis, which feeds each supply bump
-# at nine points spread over its pad.
+# at three points along each finger of its pad.
 set record [open $::env(STAGE_DIR)/bumps.tcl w]
-puts $record "# bump name, net, centre x and y in um; pads $bump_pad um square on M9"
+puts $record "# bump name, net, centre x and y in um; pads $bump_pad um square on M9,\
+    drawn as $finger_count fingers $finger_width um wide"
 puts $record "set bump_pad $bump_pad"
 puts $record "set bumps \{"
 foreach bump $bumps {
@@ -70,10 +81,10 @@ foreach net {VDD VSS VDDA} {
         if {$bump_net ne $net} {
             continue
         }
-        foreach dx {-1 0 1} {
+        foreach dx $fingers {
             foreach dy {-1 0 1} {
                 lappend points [format {["M9", %.3f, %.3f]} \
-                    [expr {$x + $dx * $bump_pad / 3.0}] [expr {$y + $dy * $bump_pad / 3.0}]]
+                    [expr {$x + $dx}] [expr {$y + $dy * $bump_pad / 3.0}]]
             }
         }
     }

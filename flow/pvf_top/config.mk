@@ -5,8 +5,8 @@
 TOP_SHIFT_SDC           ?= constraints/pvf_top_shift.sdc
 TOP_PLL_LEF             ?= views/pvf_pll/pvf_pll.lef
 TOP_PLL_LIB             ?= views/pvf_pll/pvf_pll_ss.lib
-TOP_SECTOR_LEF          ?= $(SECTOR_VIEWS)/pvf_sector.lef
-TOP_SECTOR_LIB          ?= $(SECTOR_VIEWS)/pvf_sector_ss.lib
+TOP_SECTOR_LEF          ?= $(SECTOR_DIR)/handoff/pvf_sector.lef
+TOP_SECTOR_LIB          ?= $(SECTOR_DIR)/handoff/pvf_sector_ss.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -27,6 +27,8 @@ export TOP_TAP_DISTANCE     ?= 25
 
 export TOP_BUMP_PITCH       ?= 30.0
 export TOP_BUMP_PAD         ?= 10.0
+export TOP_BUMP_FINGERS     ?= 3
+export TOP_BUMP_FINGER      ?= 2.0
 export TOP_BUMP_MARGIN      ?= 5.0
 
 # ----------------------------------------------------------------------------
@@ -42,10 +44,19 @@ export TOP_PIN_LAYERS_V     ?= M5
 # ----------------------------------------------------------------------------
 
 export TOP_PLACE_DENSITY    ?= 0.60
+export TOP_PORT_STRIP       ?= 15.0
 export TOP_SCAN_CHAIN       ?= 8
 export TOP_SCAN_STRIPS      ?= 20
-export TOP_SCAN_STITCH      ?= 0
 export TOP_SYNC_FIRST_STAGE ?= *stage_0*
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Times in ps. The skew limit keeps the port registers inside the sign-off's
+# port skew of 30 ps with room for routing.
+export TOP_TREE_SKEW        ?= 20
+export TOP_HOLD_MARGIN      ?= 5
 
 # ----------------------------------------------------------------------------
 # Routing

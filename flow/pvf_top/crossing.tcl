@@ -4,6 +4,9 @@
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+if {![info exists route_stage]} {
+    set route_stage 4_place
+}
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round($::env(TOP_PLL_HALO) * $dbu)}]
 
@@ -54,7 +57,7 @@ foreach net [$block getNets] {
 
 # A guide on a horizontal layer that spans the centre line of the PLL, in the
 # spine above or below the halo, is one wire past the PLL.
-set report [open $::env(STAGE_DIR)/reports/4_place_route.txt w]
+set report [open $::env(STAGE_DIR)/reports/${route_stage}_route.txt w]
 puts $report [format "%-28s %6d" "nets across the PLL" $crossing]
 foreach layer_name {M2 M4 M6 M7} {
     set layer [$tech findLayer $layer_name]
@@ -82,7 +85,7 @@ foreach layer_name {M2 M4 M6 M7} {
 }
 
 # The router writes the congestion file only where overflow remains.
-set congestion $::env(STAGE_DIR)/reports/4_place_congestion.rpt
+set congestion $::env(STAGE_DIR)/reports/${route_stage}_congestion.rpt
 set overflow 0
 if {[file exists $congestion]} {
     set file [open $congestion]

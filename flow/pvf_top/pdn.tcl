@@ -78,13 +78,20 @@ set m8_offset [expr {fmod([lindex $vdda_bars 0], $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pair - $m8_width}] \
     -pitch $m8_pitch -offset $m8_offset -nets {VDD VSS}
 
-# One M9 strap under every bump column, as wide as the pad
+# The fingers of the pads run the height of the die as M9 straps under every
+# bump column. The fingers of a pad are one group of straps of its net,
+# because separate straps this close together are dropped by the grid
+# without a warning.
 set m9_vdd [expr {$bump_xc - ($bump_cols - 1) / 2.0 * $bump_pitch}]
 set m9_vss [expr {$m9_vdd + $bump_pitch}]
-add_pdn_stripe -grid core -layer M9 -width $bump_pad -pitch [expr {2 * $bump_pitch}] \
-    -offset $m9_vdd -nets {VDD}
-add_pdn_stripe -grid core -layer M9 -width $bump_pad -pitch [expr {2 * $bump_pitch}] \
-    -offset $m9_vss -nets {VSS}
+set finger_gap [expr {$finger_pitch - $finger_width}]
+set first_finger [lindex $fingers 0]
+add_pdn_stripe -grid core -layer M9 -width $finger_width -spacing $finger_gap \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$m9_vdd + $first_finger}] \
+    -nets [lrepeat $finger_count VDD]
+add_pdn_stripe -grid core -layer M9 -width $finger_width -spacing $finger_gap \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$m9_vss + $first_finger}] \
+    -nets [lrepeat $finger_count VSS]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -111,8 +118,8 @@ set halo $::env(TOP_PLL_HALO)
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells {pvf_pll} \
     -halo [list $halo $halo $halo $halo]
 set vdda_x [expr {$bump_xc - $bump_pitch / 2.0 - $pll_x0}]
-add_pdn_stripe -grid pll -layer M9 -width $bump_pad -pitch $bump_pitch -offset $vdda_x \
-    -number_of_straps 2 -nets {VDDA}
+add_pdn_stripe -grid pll -layer M9 -width $finger_width -spacing $finger_gap -pitch $bump_pitch \
+    -offset [expr {$vdda_x + $first_finger}] -number_of_straps 2 -nets [lrepeat $finger_count VDDA]
 
 # M7 over the PLL carries VSS alone, on the tracks of the core's VSS straps
 # so that both can be joined over the halo. Straps that would cover one of
@@ -194,11 +201,12 @@ puts "pdn: $joined VSS pieces join the PLL to the mesh"
 # Bump pads
 # ----------------------------------------------------------------------------
 
-# Each supply bump is a pad square on M9 and a pin of its net. The pad is
-# drawn as metal of its own, because the grid trims a strap back to its last
-# via and can leave the edge of a pad next to the PLL bare.
+# Each supply bump is a pad of fingers on M9 and a pin of its net. The pad
+# is drawn as metal of its own, because the grid trims a strap back to its
+# last via and can leave the edge of a pad next to the PLL bare.
 set m9 [$tech findLayer M9]
 set half [expr {round($bump_pad / 2.0 * $dbu)}]
+set finger_half [expr {round($finger_width / 2.0 * $dbu)}]
 foreach net_name {VDD VSS VDDA} {
     set net [$block findNet $net_name]
     set pads [odb::dbSWire_create $net ROUTED]
@@ -213,13 +221,15 @@ foreach net_name {VDD VSS VDDA} {
         if {$bump_net ne $net_name} {
             continue
         }
-        set xc [expr {round($x * $dbu)}]
         set yc [expr {round($y * $dbu)}]
-        set pad [list [expr {$xc - $half}] [expr {$yc - $half}] \
-                      [expr {$xc + $half}] [expr {$yc + $half}]]
-        odb::dbSBox_create $pads $m9 {*}$pad STRIPE
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 {*}$pad
+        foreach dx $fingers {
+            set xc [expr {round(($x + $dx) * $dbu)}]
+            set finger [list [expr {$xc - $finger_half}] [expr {$yc - $half}] \
+                             [expr {$xc + $finger_half}] [expr {$yc + $half}]]
+            odb::dbSBox_create $pads $m9 {*}$finger STRIPE
+            odb::dbBox_create $bpin $m9 {*}$finger
+        }
         $bpin setPlacementStatus FIRM
     }
 }

@@ -6,6 +6,7 @@ source $::env(FLOW_COMMON)/read_views.tcl
 source $::env(FLOW_COMMON)/hooks.tcl
 
 read_db $::env(STAGE_DIR)/3_global_place.odb
+set_dont_use $::env(LAYOUT_DONT_USE)
 read_constraints $::env(FUNC_SDC)
 run_hook post_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -10,10 +10,18 @@ set mode       $::env(REPORT_MODE)
 set report_dir $::env(STAGE_DIR)/reports
 
 read_db $::env(STAGE_DIR)/$stage.odb
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_constraints $::env(REPORT_SDC)
 run_hook post_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing

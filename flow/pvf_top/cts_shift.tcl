@@ -1,0 +1,97 @@
+# ============================================================================
+# cts_shift.tcl  pvf_top hold repair in shift mode
+# ============================================================================
+
+source $::env(FLOW_COMMON)/read_views.tcl
+source $::env(FLOW_COMMON)/hooks.tcl
+
+read_db $::env(STAGE_DIR)/5_1_cts.odb
+set_dont_use $::env(LAYOUT_DONT_USE)
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC)
+run_hook post_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# clk_scan
+# ----------------------------------------------------------------------------
+
+# clk_scan is held in functional mode, so the functional trees end at the two
+# clock muxes and leave its wire from the west pin unbuffered. Its own tree
+# is that wire. The builder also resizes the cells of the functional trees
+# behind the muxes, which breaks their balance, so every cell that it did not
+# add gets its master and place back.
+set block [ord::get_db_block]
+set kept [dict create]
+foreach inst [$block getInsts] {
+    dict set kept [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+clock_tree_synthesis -clk_nets [get_nets clk_scan]
+
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $kept $name]} {
+        continue
+    }
+    lassign [dict get $kept $name] master location orient
+    if {[$inst getMaster] ne $master || [$inst getLocation] ne $location} {
+        $inst swapMaster $master
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts "clk_scan tree: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells added, $restored functional tree cells restored"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The partitions' scan inputs come straight from the ports and are held in
+# functional mode, where the port buffers and the repair leave them alone.
+# Each gets a buffer at its port here, and the repair in this mode then
+# buffers the long way to the partition.
+set port_buffer $::env(SCAN_PORT_BUFFER)
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isBlock]} {
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+            -location [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+        incr buffered
+    }
+}
+puts "scan ports: $buffered partition scan inputs buffered"
+
+repair_design
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Hold in shift
+# ----------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+global_connect
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_design_area
+save_stage 5_cts
+write_verilog $::env(STAGE_DIR)/5_cts.v

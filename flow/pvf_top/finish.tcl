@@ -1,0 +1,35 @@
+# ============================================================================
+# finish.tcl  pvf_top fill, extraction and final views
+# ============================================================================
+
+source $::env(FLOW_COMMON)/read_views.tcl
+source $::env(FLOW_COMMON)/hooks.tcl
+
+read_db $::env(STAGE_DIR)/6_route.odb
+set_dont_use $::env(LAYOUT_DONT_USE)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+run_hook post_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+write_verilog $::env(STAGE_DIR)/final.v
+source $::env(TOP_FLOW)/keepout.tcl
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_DIR)/final.spef
