@@ -261,6 +261,30 @@ clean-sector:
 	rm -rf $(SECTOR_DIR) $(SYNTH_DIR)/pvf_sector* $(STAMPS)/*sector*
 
 # ----------------------------------------------------------------------------
+# Sign-off of both levels and the hand-off views
+# ----------------------------------------------------------------------------
+
+# The partition's run goes to the sign-off's own folder, where the top's
+# levels check looks for it.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-sector SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-checks
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: views-sector $(BUILD)/pvf_top/final.gds
+	@mkdir -p $(HANDOFF_DIR)/pvf_sector $(HANDOFF_DIR)/pvf_top
+	cp $(SECTOR_HANDOFF_VIEWS) constraints/pvf_sector_func.sdc constraints/pvf_sector_shift.sdc \
+	  $(HANDOFF_DIR)/pvf_sector/
+	cp $(BUILD)/pvf_top/final.gds $(HANDOFF_DIR)/pvf_top/pvf_top.gds
+	cp $(BUILD)/pvf_top/final.v $(HANDOFF_DIR)/pvf_top/pvf_top.v
+	cp $(BUILD)/pvf_top/final.spef $(HANDOFF_DIR)/pvf_top/pvf_top.spef
+	cp constraints/pvf_top_func.sdc constraints/pvf_top_shift.sdc views/pvf_pll/* $(HANDOFF_DIR)/pvf_top/
+
+# ----------------------------------------------------------------------------
 # Picture of the placed top for the README
 # ----------------------------------------------------------------------------
 
@@ -298,8 +322,11 @@ function-sector:
 # The top's early sign-off runs on its synthesized netlist, which is built on
 # the placed partition's abstract.
 .PHONY: early-top
+# It takes the placed partition's views, which this target builds, so that
+# paths into the partitions are judged in a clean checkout too.
 early-top: $(TOP_NETLIST)
-	signoff run signoff/pvf_top.toml --early $< --out $(BUILD)/signoff/pvf_top.early
+	signoff run signoff/pvf_top.toml --early $< -D sector_views=$(SECTOR_VIEWS) \
+	  --out $(BUILD)/signoff/pvf_top.early
 
 CI_LOG_DIR := $(BUILD)/ci
 CI_ORDER   := check-model function-top function-sector ci-flow early-sector \
