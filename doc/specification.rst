@@ -421,3 +421,22 @@ cells against the 24,000 estimated. ``N_MAC`` = 12 (14 association
 multipliers) is nearer the planned total and is the design's setting. No
 logic is added to reach a size. The partition holds 4,051 flip-flops, of
 which 1,490 are on ``clk_ring`` (the ring segment and its update register).
+
+10. RTL freeze
+==============
+
+The RTL is frozen at the state of commit 3ffc728. The back-end runs of both
+levels called for no further change, and the testbench covers every line and
+branch of it. A later change needs a reason from a report, a review or a
+failing test. The outlines at the freeze are given in the following table.
+
+=========== ================ ============= ========================================
+Outline     Width x height   Area          Basis
+=========== ================ ============= ========================================
+Partition   94.176 x 72.90   6,865.4 um2   52% utilization at placement (52.2%)
+Die         416.718 x 216.0  90,011.1 um2  four partitions, three 10 um channels,
+                                           a 59.94 um spine and 5 um edges
+=========== ================ ============= ========================================
+
+The routed partition reaches 56.4%, because about 3,730 hold buffers are
+added after placement, mostly at the memories' data pins.
