@@ -12,3 +12,8 @@ B3,pvf_sector,signoff,pre-ea5b8d3,94.176x72.90,+146.0,0,+11.0,0,0,,58.1,19881,fi
 B4,pvf_sector,signoff --only,pre-ea5b8d3,94.176x72.90,+132.8,0,+10.9,0,0,3626,,,memory-grid M5 straps; IR 0.42%; two slew misses on delay-cell outputs
 B5,pvf_sector,signoff,ea5b8d3,94.176x72.90,+132.8,0,+13.2,0,0,2883,56.4,19394,whole sign-off OPEN on record only; power 25.6 mW
 B6,pvf_sector,signoff,22f1c12,94.176x72.90,+132.8,0,+13.2,0,0,2883,56.4,19394,SIGNOFF PASS; 28 checks passed
+C1,pvf_top,cts,pre-7870f4c,416.718x216.0,-78,,,,,,,,placed partition abstract with a 440 fF clock pin; forwarded clocks 314 and 414 ps off the mean
+C2,pvf_top,cts,pre-7870f4c,416.718x216.0,-148,,,,,,,,clk_scan tree built in shift resized 282 cells of the functional trees
+C3,pvf_top,cts,pre-7870f4c,416.718x216.0,-29.7,,,,,,,,ingress registers 200 um from their pins
+C4,pvf_top,signoff,pre-7870f4c,416.718x216.0,-166,,,,21,,,,shift setup at ring_in; scan_in slew 0.604 ns; M9.W.5 at the 10 um pads; no workload power
+C5,pvf_top,signoff,7870f4c,416.718x216.0,+170,0,+1.5,0,0,2690,12.1,18978,setup at SS; hold at FF; IR VDD 1.975% VSS 1.76% VDDA 0.40%
