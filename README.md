@@ -18,46 +18,54 @@ from the placed layout (it is a generated file).
 
 ## Targets and measured results
 
-The design is placed at both levels and is not signed off: clock trees,
-routing, GDS and the whole sign-off run are still open. The following table
-compares the targets with the figures measured so far, each with its run
-(see `runs/`) and the commit that the figures come from.
+The partition `pvf_sector` is signed off: its whole sign-off run gives
+SIGNOFF PASS (run B6). The top `pvf_top` is routed and streamed with the
+eight partitions, and its whole sign-off run is not yet a pass (see State).
+The following table compares the targets with the measured figures, each
+with its run (see `runs/`) and the commit that the figures come from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock at SS, 5% OCV, partition | 0.9242 ns, WNS at placement -46 ps or better | +35.7 ps, TNS 0 (placement, ideal clocks) | S5 | 306c42a |
-| Main clock at SS, 5% OCV, top | 0.9242 ns, WNS at placement -46 ps or better | +28.9 ps, TNS 0 (placement, ideal clocks) | T1 | 8e7cab8 |
-| Hold at SS and FF | 0 ps | not measured after a clock tree | open | |
-| Sustained event rate | 487 clocks per event | 486 | bench `workload` | e964dd6 |
-| Vertex word latency | 100 clocks | 94 | bench `latency` | e964dd6 |
-| Last result latency | 370 clocks | 300 | bench `latency` | e964dd6 |
-| Partition utilization | 52% | 52.2% | S5 | 306c42a |
-| Channels between partitions | 12 um | 10 um | T1 | 8e7cab8 |
-| Die aspect ratio | about 2:1 | 416.7 x 216.0 um (1.93:1) | T1 | 8e7cab8 |
-| SLVT share | 35% | 21.0% partition, 7.8% top | S5, T1 | 306c42a, 8e7cab8 |
-| Placed cells | about 207,000 | 140,000 (15,406 a partition, 17,098 top) | S5, T1 | 306c42a, 8e7cab8 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | not measured | open | |
-| DRC, LVS, antennas | clean | no routed layout yet | open | |
+| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +132.8 ps, TNS 0 (sign-off) | B6 | 22f1c12 |
+| Hold at SS and FF, partition | 0 ps | +13.2 ps (sign-off) | B6 | 22f1c12 |
+| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +170 ps, TNS 0 (sign-off) | C5 | 7870f4c |
+| Hold at SS and FF, top | 0 ps | +1.5 ps at FF (sign-off) | C5 | 7870f4c |
+| Sustained event rate | 487 clocks per event | 486 | bench `workload` | 22f1c12 |
+| Vertex word latency | 100 clocks | 94 | bench `latency` | 22f1c12 |
+| Last result latency | 370 clocks | 300 | bench `latency` | 22f1c12 |
+| Partition utilization | 52% | 52.2% placed, 56.4% routed (miss) | S5, B6 | 306c42a, 22f1c12 |
+| Channels between partitions | 12 um | 10 um | C5 | 7870f4c |
+| Die aspect ratio | about 2:1 | 416.7 x 216.0 um (1.93:1) | C5 | 7870f4c |
+| SLVT share | 35% | 10.4% partition, 13.6% top | B6, C5 | 22f1c12, 7870f4c |
+| Static IR drop, partition | 1% of the 3% | 0.42% | B6 | 22f1c12 |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.975% VDD, 1.76% VSS, 0.40% VDDA | C5 | 7870f4c |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC see State | B6, C5 | 22f1c12, 7870f4c |
+| Placed cells | about 207,000 | 174,130 (19,394 a partition, 18,978 top) | B6, C5 | 22f1c12, 7870f4c |
 
-The placed total lies far below the planned 207,000 cells, because a
-partition needs about 14,400 synthesized cells against the 24,000 estimated.
-The weight engine was set to 12 multipliers (the larger of the two sizes)
-after the first synthesis, which is the nearest to the plan that the
-architecture allows without padding. The Ushba-PVF block specification,
-section 9, gives the counts.
+The cell total lies below the planned 207,000, because a partition needs
+about 14,400 synthesized cells against the 24,000 estimated. The weight
+engine was set to 12 multipliers (the larger of the two sizes) after the
+first synthesis, which is the nearest to the plan that the architecture
+allows without padding. The Ushba-PVF block specification, section 9,
+gives the counts. Power and IR figures rest on the memories' typical-only
+views and are estimates.
 
 ## State
 
-Closed: the specification, interface and review documents, the reference
-model, the RTL of both levels, the self-checking testbench (lock, design,
-bench and mutation checks pass on both levels), constraints of both modes
-with early sign-off passing on both levels, and both levels placed at SS
-within the clock.
+The RTL is frozen (specification, section 10). Closed: the specification,
+interface and review documents, the reference model, the RTL of both
+levels, the self-checking testbench with full line and branch coverage and
+the mutation bars met on both levels, constraints of both modes, and the
+partition's sign-off (SIGNOFF PASS).
 
-Open: scan stitching of the spine's own chain, clock trees, routing, GDS and
-every layout, timing and deck check of the sign-off, flat timing, coverage,
-and the project's own scan and four-state simulations. `signoff/pending`
-lists every open check with its reason.
+Open, each with its row in `signoff/pending`: the top's `levels` and
+`record` checks, which need a whole top run after the partition's passing
+run, and the top's DRC, whose first clean figure (0 judged markers) comes
+from the run before the last layout. The project's own checks (`make
+signoff-checks`) miss on the routed partition's utilization (56.4% against
+52%) and on flat timing in shift, where hold misses by 96 ps at SS from the
+scan inputs into the partitions. The top's hold at FF has 1.5 ps of margin,
+because hold is repaired at SS only.
 
 ## Running
 
@@ -66,12 +74,12 @@ The test command, which `.ci/run` calls from a clean checkout, is:
     make ci
 
 It runs the model's unit tests and the check of the generated cases, the
-sign-off's lock, design, bench and mutation checks on both levels, the
+sign-off's lock, design, bench, coverage and mutation checks on both levels, the
 partition's flow through global placement with its constraint, macro and
 supply checks and the floorplan check, the equivalence check of that netlist
-against the RTL, and the early sign-off of both levels. Other targets:
-`make place-sector`, `make abstract-sector`, `make place-top`,
-`make check-floorplan`.
+against the RTL, and the early sign-off of both levels. `make signoff`
+rebuilds both levels to GDS and runs the sign-off of each and the project's
+own checks, and `make handoff` collects the hand-off views.
 
 ## Tools
 
