@@ -30,8 +30,9 @@ C5    sign-off     +170 ps      --                                             -
 2. Result
 =========
 
-C5 timed 170 ps of setup at SS and 1.5 ps of hold at FF, with TNS 0 in both
-modes. The FF hold path runs from ``u_vertex_find.vertex_word[46]`` to the
+C5 was a whole sign-off run that was cut off in its DRC step; every check
+that it finished passed except ``levels`` and ``record``. It timed 170 ps of
+setup at SS and 1.5 ps of hold at FF, with TNS 0 in both modes. The FF hold path runs from ``u_vertex_find.vertex_word[46]`` to the
 east score lane, and the flow repairs hold at SS only, so the margin there
 is thin. The clk tree inserts 519 ps at SS with 17.5 ps of skew, and the
 partition clock pins lead the spine registers by 142 to 150 ps. Port

@@ -58,10 +58,12 @@ levels, the self-checking testbench with full line and branch coverage and
 the mutation bars met on both levels, constraints of both modes, and the
 partition's sign-off (SIGNOFF PASS).
 
-Open, each with its row in `signoff/pending`: the top's `levels` and
-`record` checks, which need a whole top run after the partition's passing
-run, and the top's DRC, whose first clean figure (0 judged markers) comes
-from the run before the last layout. The project's own checks (`make
+Open, each with its row in `signoff/pending`: the top's last whole run
+(C5) passed every check it finished, but was cut off in its DRC step, so
+the top's clean DRC figure (0 judged markers) comes from the run before,
+on the previous layout with the same grid scripts. The top's `record`
+needs a whole run with `--record`. Its `levels` check passes since the
+partition's passing run (checked with `--only levels`). The project's own checks (`make
 signoff-checks`) miss on the routed partition's utilization (56.4% against
 52%) and on flat timing in shift, where hold misses by 96 ps at SS from the
 scan inputs into the partitions. The top's hold at FF has 1.5 ps of margin,
