@@ -17,3 +17,4 @@ C2,pvf_top,cts,pre-7870f4c,416.718x216.0,-148,,,,,,,,clk_scan tree built in shif
 C3,pvf_top,cts,pre-7870f4c,416.718x216.0,-29.7,,,,,,,,ingress registers 200 um from their pins
 C4,pvf_top,signoff,pre-7870f4c,416.718x216.0,-166,,,,21,,,,shift setup at ring_in; scan_in slew 0.604 ns; M9.W.5 at the 10 um pads; no workload power
 C5,pvf_top,signoff,7870f4c,416.718x216.0,+170,0,+1.5,0,0,2690,12.1,18978,setup at SS; hold at FF; IR VDD 1.975% VSS 1.76% VDDA 0.40%
+C6,pvf_top,signoff --only power ir,7870f4c,416.718x216.0,,,,,,,,,power 212.7 mW; IR VDD 1.975% VSS 1.762% VDDA 0.398%; own ir-levels check passes (sums 2.392% and 2.157% of 3%)

@@ -38,7 +38,7 @@ with its run (see `runs/`) and the commit that the figures come from.
 | Die aspect ratio | about 2:1 | 416.7 x 216.0 um (1.93:1) | C5 | 7870f4c |
 | SLVT share | 35% | 10.4% partition, 13.6% top | B6, C5 | 22f1c12, 7870f4c |
 | Static IR drop, partition | 1% of the 3% | 0.42% | B6 | 22f1c12 |
-| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.975% VDD, 1.76% VSS, 0.40% VDDA | C5 | 7870f4c |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.975% VDD, 1.762% VSS, 0.398% VDDA (levels add to 2.392% and 2.157% of 3%) | C6 | 7870f4c |
 | DRC, LVS | clean | partition clean; top LVS clean, DRC see State | B6, C5 | 22f1c12, 7870f4c |
 | Placed cells | about 207,000 | 174,130 (19,394 a partition, 18,978 top) | B6, C5 | 22f1c12, 7870f4c |
 
