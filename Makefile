@@ -169,13 +169,17 @@ picture-sector: $(SECTOR_DIR)/4_place.png
 # ----------------------------------------------------------------------------
 
 # Each corner is written in a session of its own: with several corners loaded
-# the fast view takes the slow clock-to-output.
+# the fast view takes the slow clock-to-output. The views come from the
+# functional constraints without the driving cell, which would count into
+# every arc, and without the constant on the scan inputs, so that they carry
+# the scan input arcs that the top times in shift.
 ABSTRACT_CORNERS := ss tt ff
 SECTOR_ABSTRACT_SDC := $(SECTOR_DIR)/abstract.sdc
 
 $(SECTOR_ABSTRACT_SDC): $(SECTOR_FUNC_SDC)
 	@mkdir -p $(@D)
-	@grep -v 'set_driving_cell' $< > $@
+	@grep -q 'set_case_analysis 0 \[get_ports scan_in' $<
+	@grep -v 'set_driving_cell\|set_case_analysis 0 \[get_ports scan_in' $< > $@
 
 $(STAMPS)/sector_abstract.sha: $(SECTOR_DIR)/4_place.def $(SECTOR_ABSTRACT_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_BASE) $(wildcard flow/pvf_sector/abstract_*.tcl),$(SECTOR_TREE_LATENCY))

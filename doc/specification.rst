@@ -323,6 +323,16 @@ port skew that the sign-off allows. The routed partition of run B5 measures
 149, 110 and 90 ps at SS, TT and FF, and its Liberty views carry those
 figures, so the top balances against the views rather than the targets.
 
+In shift, the top feeds ``clk_scan`` to both clock pins of a partition
+through its ``clk`` tree and its ``clk_ring`` tree. The partition's hold
+repair holds its paths from ``clk`` registers to ``clk_ring`` registers
+against ``clk_ring`` arriving at its pin between 0 and 80 ps after ``clk``
+arrives at its own, and the top keeps every partition's two pins inside
+that window. The sign-off of the partition alone times both pins together;
+flat timing of both levels checks the window. The
+partition's Liberty views carry the scan input arcs, so that the top times
+and pads the way from its ``scan_in`` ports to the partitions in shift.
+
 6. Floorplan and clocking
 =========================
 

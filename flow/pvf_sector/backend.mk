@@ -24,6 +24,10 @@ SECTOR_SETUP_MARGIN         ?= 10
 SECTOR_HOLD_MARGIN          ?= 5
 SECTOR_HOLD_BUFFER_PERCENT  ?= 25
 
+# In shift, the latest arrival of clk_ring at its pin after clk at its own
+# that hold repair allows for, in ps (specification, section 5).
+SECTOR_SHIFT_RING_LATE      ?= 80
+
 # The platform's narrow cells stay barred for pin access, except the delay
 # cells, which give hold repair several buffers' delay in one cell.
 SECTOR_HOLD_DELAY_CELLS     ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
@@ -42,7 +46,7 @@ export FLOW_HOOK_CTS_LIMITS ?= $(CURDIR)/tools/pnr_cts_limits.tcl
 # would enter the variable list of every recursive make and change the
 # placement stamps, which hash all SECTOR_ variables.
 SECTOR_BACKEND_VARIABLES := $(filter SECTOR_CTS_% SECTOR_MEMORY_% SECTOR_SETUP_% SECTOR_HOLD_% \
-  SECTOR_ROUTE_% SECTOR_FILL_%,$(.VARIABLES))
+  SECTOR_SHIFT_% SECTOR_ROUTE_% SECTOR_FILL_%,$(.VARIABLES))
 SECTOR_BACKEND_SETTINGS = $(foreach v,$(sort $(SECTOR_BACKEND_VARIABLES)),$(v)=$($(v)))
 
 backend_env = $(sector_env) SLOW_LIBS='$(SS_CELL_LIBS) $(MACRO_LIBS)' \

@@ -18,8 +18,16 @@ proc read_mode {mode} {
 
 # Hold repair in shift, where both trees carry clk_scan and the chains start
 # at pins timed from 0 ps. The functional mode cuts both.
+# The top reaches the clk and clk_ring pins through two trees, and in shift
+# clk_ring may arrive up to SECTOR_SHIFT_RING_LATE ps after clk (Ushba-PVF
+# block specification, section 5). The repair holds the paths from clk
+# registers to clk_ring registers against that, as a source latency on the
+# clk_ring pin that the sign-off's constraints leave out; paths inside one
+# tree keep their common pin and lose nothing.
 proc repair_shift_hold {} {
     read_mode shift
+    set_clock_latency -source -late $::env(SECTOR_SHIFT_RING_LATE) \
+        -clock [get_clocks clk_scan] [get_ports clk_ring]
     repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
         -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     global_connect
