@@ -17,10 +17,38 @@ foreach warning $::constraint_warnings {
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose
 set setup_text [sta::redirect_string_end]
-foreach line [split $setup_text \n] {
-    if {[regexp {^Warning: (.*)$} $line -> text]} {
-        lappend failures "check_setup: $text"
+
+# A port that a generated clock is defined on, such as a forwarded clock,
+# carries a clock, not data, and has no output delay of its own. It is the
+# only unconstrained endpoint let through; the names that the warning lists
+# are counted again without those ports.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            lappend clock_ports [get_full_name $source]
+        }
     }
+}
+set section ""
+set unconstrained {}
+foreach line [split $setup_text \n] {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.} $line]} {
+        set section unconstrained
+        continue
+    }
+    if {[regexp {^Warning: (.*)$} $line -> text]} {
+        set section ""
+        lappend failures "check_setup: $text"
+        continue
+    }
+    set name [string trim $line]
+    if {$section eq "unconstrained" && $name ne "" && $name ni $clock_ports} {
+        lappend unconstrained $name
+    }
+}
+if {[llength $unconstrained] > 0} {
+    lappend failures "check_setup: [llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
 }
 
 # ----------------------------------------------------------------------------
