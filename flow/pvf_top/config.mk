@@ -58,6 +58,10 @@ export TOP_SYNC_FIRST_STAGE ?= *stage_0*
 export TOP_TREE_SKEW        ?= 20
 export TOP_HOLD_MARGIN      ?= 5
 
+# Cells at the root of the clk_ring tree, which keep each partition's
+# clk_ring pin behind its clk pin in shift.
+export TOP_RING_TREE_DELAY  ?= BUFx4_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -51,6 +51,40 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Ring tree delay
+# ----------------------------------------------------------------------------
+
+# Each partition holds its paths between the two trees against clk_ring
+# arriving 0 to 80 ps after clk at its pins (specification, section 5). The
+# scan tree leaves them level at the partitions, and derating on the two
+# branches then puts clk_ring up to about 20 ps ahead at FF, so the ring
+# tree's root net gets a delay behind its clock mux. It is added after the
+# scan tree, which would otherwise balance it away.
+set ring_net [[[$block findInst u_sector_0] findITerm clk_ring] getNet]
+while 1 {
+    set driver ""
+    foreach iterm [$ring_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+    if {$input eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+        break
+    }
+    set ring_net [$input getNet]
+}
+set index 0
+foreach cell $::env(TOP_RING_TREE_DELAY) {
+    insert_buffer -net [get_nets [$ring_net getName]] -buffer_cell $cell \
+        -buffer_name ring_tree_delay_$index -net_name ring_tree_delay_$index
+    incr index
+}
+puts "ring tree: $index delay cells behind [$driver getName] on [$ring_net getName]"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
@@ -93,5 +127,4 @@ check_placement
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 5 -digits 1
 report_design_area
-save_stage 5_cts
-write_verilog $::env(STAGE_DIR)/5_cts.v
+save_stage 5_2_cts_shift
