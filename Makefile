@@ -257,6 +257,7 @@ early-sector: $(SECTOR_DIR)/3_global_place.def
 # ----------------------------------------------------------------------------
 
 include flow/pvf_top/top.mk
+include flow/pvf_top/views.mk
 -include flow/pvf_sector/backend.mk
 -include checks/checks.mk
 
@@ -279,13 +280,14 @@ signoff:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: views-sector $(BUILD)/pvf_top/final.gds
+handoff: views-sector views-top $(BUILD)/pvf_top/final.gds
 	@mkdir -p $(HANDOFF_DIR)/pvf_sector $(HANDOFF_DIR)/pvf_top
 	cp $(SECTOR_HANDOFF_VIEWS) constraints/pvf_sector_func.sdc constraints/pvf_sector_shift.sdc \
 	  $(HANDOFF_DIR)/pvf_sector/
 	cp $(BUILD)/pvf_top/final.gds $(HANDOFF_DIR)/pvf_top/pvf_top.gds
 	cp $(BUILD)/pvf_top/final.v $(HANDOFF_DIR)/pvf_top/pvf_top.v
 	cp $(BUILD)/pvf_top/final.spef $(HANDOFF_DIR)/pvf_top/pvf_top.spef
+	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/pvf_top/
 	cp constraints/pvf_top_func.sdc constraints/pvf_top_shift.sdc views/pvf_pll/* $(HANDOFF_DIR)/pvf_top/
 
 # ----------------------------------------------------------------------------
