@@ -106,10 +106,10 @@ set_output_delay {*}$ring_edge -min 0    [get_ports scan_out[*]]
 
 # The partitions' chains are joined here, each scan_out to the next scan_in
 # of the same partition, and the partition views time those inputs for
-# shift. With scan_en held low a scan input reaches only deselected SI pins:
-# the equivalence check with scan_en at 0 shows each partition's netlist
-# equal to its RTL, in which the scan inputs drive nothing. The joints are
-# cut in this mode.
+# shift. With scan_en low a scan input reaches only deselected SI pins. The
+# partition's equivalence check proves its stitched netlist, with scan_en
+# held at 0, equal to its RTL, in which the scan inputs drive nothing, so
+# the joints are cut in this mode.
 set_false_path -through [get_pins u_sector_*/scan_in*]
 
 # ----------------------------------------------------------------------------

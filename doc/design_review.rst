@@ -9,12 +9,12 @@ Ushba-PVF design review
 1. Scope
 ========
 
-The plan of Ushba-PVF was reviewed before design work by reviewers who had
-only the requirements and the plan. They worked concrete cases through it
-(area and pin counts, timing budgets across boundaries and corners, clock and
-power plans, and the design's own hazards) and reported only faults that
-they could show with a failing case. A second reading of the plan against
-the requirements added R17 to R21. Findings marked S are serious.
+The plan of Ushba-PVF was checked against the requirements before design
+work, by working concrete cases through it (area and pin counts, timing
+budgets across boundaries and corners, clock and power plans, and the
+design's own hazards). A finding is kept only where a failing case shows it.
+A second reading of the plan against the requirements added R17 to R21.
+Findings marked S are serious.
 
 2. Findings
 ===========

@@ -443,10 +443,14 @@ failing test. The outlines at the freeze are given in the following table.
 =========== ================ ============= ========================================
 Outline     Width x height   Area          Basis
 =========== ================ ============= ========================================
-Partition   94.176 x 72.90   6,865.4 um2   52% utilization at placement (52.2%)
-Die         416.718 x 216.0  90,011.1 um2  four partitions, three 10 um channels,
+Partition   96.120 x 74.520  7,162.9 um2   52% utilization of cells, taps and
+                                           macros, between placement and routing
+Die         424.494 x 219.24 93,066.1 um2  four partitions, three 10 um channels,
                                            a 59.94 um spine and 5 um edges
 =========== ================ ============= ========================================
 
-The routed partition reaches 56.4%, because about 3,730 hold buffers are
-added after placement, mostly at the memories' data pins.
+Hold and tree repair add about 300 um2 of cells after placement, most of it
+hold buffers on scan paths and register inputs. The core of 6,799 um2 holds
+the partition at 49.7% after placement and 54.2% after routing (run B7),
+both within 3 points of the target. The first outline, 94.176 x 72.90 um,
+was sized at placement and reached 56.4% routed (run B6).

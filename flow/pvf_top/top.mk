@@ -196,11 +196,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TOP_SECTOR_G
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/pvf_top.full
+SIGNOFF_ARGS    ?=
 
 .PHONY: signoff-top signoff-top-timing
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/pvf_top.toml --out $(SIGNOFF_TOP_OUT) -j 4
+	signoff run signoff/pvf_top.toml --out $(SIGNOFF_TOP_OUT) -j 4 $(SIGNOFF_ARGS)
 
 # Slack and electrical checks alone, between layouts
 signoff-top-timing: $(TOP_DIR)/final.def
