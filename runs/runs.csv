@@ -18,3 +18,4 @@ C3,pvf_top,cts,pre-7870f4c,416.718x216.0,-29.7,,,,,,,,ingress registers 200 um f
 C4,pvf_top,signoff,pre-7870f4c,416.718x216.0,-166,,,,21,,,,shift setup at ring_in; scan_in slew 0.604 ns; M9.W.5 at the 10 um pads; no workload power
 C5,pvf_top,signoff,7870f4c,416.718x216.0,+170,0,+1.5,0,0,2690,12.1,18978,setup at SS; hold at FF; IR VDD 1.975% VSS 1.76% VDDA 0.40%
 C6,pvf_top,signoff --only power ir,7870f4c,416.718x216.0,,,,,,,,,power 212.7 mW; IR VDD 1.975% VSS 1.762% VDDA 0.398%; own ir-levels check passes (sums 2.392% and 2.157% of 3%)
+B7,pvf_sector,signoff,0d0971e,96.12x74.52,+138.3,0,+10.8,0,0,2895,54.2,19539,SIGNOFF PASS; outline re-derived from the routed area; scan input arcs in the views; 80 ps shift window for clk_ring
