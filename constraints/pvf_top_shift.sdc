@@ -60,8 +60,8 @@ source /opt/signoff/sdc.tcl
 # Functional ports, clk_scan
 # ----------------------------------------------------------------------------
 
-# The functional budgets hold in shift too, the track and result ports
-# against the mean arrival of the scan clock, the ring ports at the pins.
+# The functional budgets hold in shift too, all against the mean arrival of
+# the scan clock.
 set scan_edge    [at_mean_arrival clk_scan]
 set track_inputs [get_ports {trk_valid trk_last trk_data[*]}]
 set ring_inputs  [get_ports {ring_in ring_shift ring_update}]
@@ -70,11 +70,10 @@ set_input_delay  {*}$scan_edge -max 370  $track_inputs
 set_input_delay  {*}$scan_edge -min 0    $track_inputs
 set_output_delay {*}$scan_edge -max 460  $result_outputs
 set_output_delay {*}$scan_edge -min 0    $result_outputs
-
-set_input_delay  -clock clk_scan -max 8000 $ring_inputs
-set_input_delay  -clock clk_scan -min 0    $ring_inputs
-set_output_delay -clock clk_scan -max 8000 [get_ports ring_out]
-set_output_delay -clock clk_scan -min 0    [get_ports ring_out]
+set_input_delay  {*}$scan_edge -max 8000 $ring_inputs
+set_input_delay  {*}$scan_edge -min 0    $ring_inputs
+set_output_delay {*}$scan_edge -max 8000 [get_ports ring_out]
+set_output_delay {*}$scan_edge -min 0    [get_ports ring_out]
 
 # The forwarded clocks follow clk_scan through the bypass, and the track and
 # result budgets are timed against them at their pins too.

@@ -12,7 +12,18 @@ Ushba-PVF integration notes
 The block is handed over as the top-level GDS with the eight partition
 instances, the PLL views, the partition's views and the constraints. The
 Makefile builds GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and SDC
-for both levels.
+for both levels (``make handoff``, into ``build/handoff``).
+
+The top's LEF abstract closes M1 to M9 over the die, except the opening in
+M8 and M9 above ``clk_ref``. Its Liberty views are written from the
+functional constraints, each corner in a session of its own. They relate
+every arc of the main clock to ``clk_ref``, through the PLL's view, and carry
+neither the multiplication by 27 nor the forwarded clocks as clocks. At the
+chip level, ``clk`` is declared as a clock generated from ``clk_ref`` by 27,
+and ``clk_fwd_west`` and ``clk_fwd_east`` as clocks generated from it on
+those pins. The views carry no shift-mode arcs, since the scan ports are
+held constant in the functional constraints; shift is timed on the block's
+own netlist and parasitics with its shift constraints.
 
 2. Clocks
 =========

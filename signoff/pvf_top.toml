@@ -150,9 +150,8 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 3.0]
 
-# In shift the functional ports keep their budgets, the track and result
-# ports against the mean arrival of clk_scan, the ring ports at the pins as
-# in functional mode.
+# In shift the functional ports keep their budgets, against the mean arrival
+# of clk_scan.
 [[timing.port]]
 name     = "trk_*"
 modes    = ["shift"]
@@ -168,7 +167,6 @@ name      = "ring_*"
 modes     = ["shift"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-against   = "pin"
 
 # ----------------------------------------------------------------------------
 # Macros
