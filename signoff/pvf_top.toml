@@ -20,112 +20,113 @@ gds   = "build/pvf_top/final.gds"
 # ----------------------------------------------------------------------------
 
 # Each supply bump feeds its M9 pad at three points along each of its three
-# fingers, as the bump record of the floorplan lists them (10 um pads on a
-# 30 um pitch).
+# fingers (10 um pads on a 30 um pitch). The lists are copied from the bump
+# record that the floorplan writes (build/pvf_top/power_sources.toml), and
+# make signoff-top stops while the two differ.
 [power]
 workload = "test=workload +ring_ns=20"
 sources.VDD = [
-    ["M9", 9.352, 14.547], ["M9", 9.352, 17.880], ["M9", 9.352, 21.213], ["M9", 13.352, 14.547], ["M9", 13.352, 17.880], ["M9", 13.352, 21.213], ["M9", 17.352, 14.547], ["M9", 17.352, 17.880], ["M9", 17.352, 21.213],
-    ["M9", 69.352, 14.547], ["M9", 69.352, 17.880], ["M9", 69.352, 21.213], ["M9", 73.352, 14.547], ["M9", 73.352, 17.880], ["M9", 73.352, 21.213], ["M9", 77.352, 14.547], ["M9", 77.352, 17.880], ["M9", 77.352, 21.213],
-    ["M9", 129.352, 14.547], ["M9", 129.352, 17.880], ["M9", 129.352, 21.213], ["M9", 133.352, 14.547], ["M9", 133.352, 17.880], ["M9", 133.352, 21.213], ["M9", 137.352, 14.547], ["M9", 137.352, 17.880], ["M9", 137.352, 21.213],
-    ["M9", 189.352, 14.547], ["M9", 189.352, 17.880], ["M9", 189.352, 21.213], ["M9", 193.352, 14.547], ["M9", 193.352, 17.880], ["M9", 193.352, 21.213], ["M9", 197.352, 14.547], ["M9", 197.352, 17.880], ["M9", 197.352, 21.213],
-    ["M9", 249.352, 14.547], ["M9", 249.352, 17.880], ["M9", 249.352, 21.213], ["M9", 253.352, 14.547], ["M9", 253.352, 17.880], ["M9", 253.352, 21.213], ["M9", 257.352, 14.547], ["M9", 257.352, 17.880], ["M9", 257.352, 21.213],
-    ["M9", 309.352, 14.547], ["M9", 309.352, 17.880], ["M9", 309.352, 21.213], ["M9", 313.352, 14.547], ["M9", 313.352, 17.880], ["M9", 313.352, 21.213], ["M9", 317.352, 14.547], ["M9", 317.352, 17.880], ["M9", 317.352, 21.213],
-    ["M9", 369.352, 14.547], ["M9", 369.352, 17.880], ["M9", 369.352, 21.213], ["M9", 373.352, 14.547], ["M9", 373.352, 17.880], ["M9", 373.352, 21.213], ["M9", 377.352, 14.547], ["M9", 377.352, 17.880], ["M9", 377.352, 21.213],
-    ["M9", 9.352, 44.547], ["M9", 9.352, 47.880], ["M9", 9.352, 51.213], ["M9", 13.352, 44.547], ["M9", 13.352, 47.880], ["M9", 13.352, 51.213], ["M9", 17.352, 44.547], ["M9", 17.352, 47.880], ["M9", 17.352, 51.213],
-    ["M9", 69.352, 44.547], ["M9", 69.352, 47.880], ["M9", 69.352, 51.213], ["M9", 73.352, 44.547], ["M9", 73.352, 47.880], ["M9", 73.352, 51.213], ["M9", 77.352, 44.547], ["M9", 77.352, 47.880], ["M9", 77.352, 51.213],
-    ["M9", 129.352, 44.547], ["M9", 129.352, 47.880], ["M9", 129.352, 51.213], ["M9", 133.352, 44.547], ["M9", 133.352, 47.880], ["M9", 133.352, 51.213], ["M9", 137.352, 44.547], ["M9", 137.352, 47.880], ["M9", 137.352, 51.213],
-    ["M9", 189.352, 44.547], ["M9", 189.352, 47.880], ["M9", 189.352, 51.213], ["M9", 193.352, 44.547], ["M9", 193.352, 47.880], ["M9", 193.352, 51.213], ["M9", 197.352, 44.547], ["M9", 197.352, 47.880], ["M9", 197.352, 51.213],
-    ["M9", 249.352, 44.547], ["M9", 249.352, 47.880], ["M9", 249.352, 51.213], ["M9", 253.352, 44.547], ["M9", 253.352, 47.880], ["M9", 253.352, 51.213], ["M9", 257.352, 44.547], ["M9", 257.352, 47.880], ["M9", 257.352, 51.213],
-    ["M9", 309.352, 44.547], ["M9", 309.352, 47.880], ["M9", 309.352, 51.213], ["M9", 313.352, 44.547], ["M9", 313.352, 47.880], ["M9", 313.352, 51.213], ["M9", 317.352, 44.547], ["M9", 317.352, 47.880], ["M9", 317.352, 51.213],
-    ["M9", 369.352, 44.547], ["M9", 369.352, 47.880], ["M9", 369.352, 51.213], ["M9", 373.352, 44.547], ["M9", 373.352, 47.880], ["M9", 373.352, 51.213], ["M9", 377.352, 44.547], ["M9", 377.352, 47.880], ["M9", 377.352, 51.213],
-    ["M9", 9.352, 74.547], ["M9", 9.352, 77.880], ["M9", 9.352, 81.213], ["M9", 13.352, 74.547], ["M9", 13.352, 77.880], ["M9", 13.352, 81.213], ["M9", 17.352, 74.547], ["M9", 17.352, 77.880], ["M9", 17.352, 81.213],
-    ["M9", 69.352, 74.547], ["M9", 69.352, 77.880], ["M9", 69.352, 81.213], ["M9", 73.352, 74.547], ["M9", 73.352, 77.880], ["M9", 73.352, 81.213], ["M9", 77.352, 74.547], ["M9", 77.352, 77.880], ["M9", 77.352, 81.213],
-    ["M9", 129.352, 74.547], ["M9", 129.352, 77.880], ["M9", 129.352, 81.213], ["M9", 133.352, 74.547], ["M9", 133.352, 77.880], ["M9", 133.352, 81.213], ["M9", 137.352, 74.547], ["M9", 137.352, 77.880], ["M9", 137.352, 81.213],
-    ["M9", 189.352, 74.547], ["M9", 189.352, 77.880], ["M9", 189.352, 81.213], ["M9", 193.352, 74.547], ["M9", 193.352, 77.880], ["M9", 193.352, 81.213], ["M9", 197.352, 74.547], ["M9", 197.352, 77.880], ["M9", 197.352, 81.213],
-    ["M9", 249.352, 74.547], ["M9", 249.352, 77.880], ["M9", 249.352, 81.213], ["M9", 253.352, 74.547], ["M9", 253.352, 77.880], ["M9", 253.352, 81.213], ["M9", 257.352, 74.547], ["M9", 257.352, 77.880], ["M9", 257.352, 81.213],
-    ["M9", 309.352, 74.547], ["M9", 309.352, 77.880], ["M9", 309.352, 81.213], ["M9", 313.352, 74.547], ["M9", 313.352, 77.880], ["M9", 313.352, 81.213], ["M9", 317.352, 74.547], ["M9", 317.352, 77.880], ["M9", 317.352, 81.213],
-    ["M9", 369.352, 74.547], ["M9", 369.352, 77.880], ["M9", 369.352, 81.213], ["M9", 373.352, 74.547], ["M9", 373.352, 77.880], ["M9", 373.352, 81.213], ["M9", 377.352, 74.547], ["M9", 377.352, 77.880], ["M9", 377.352, 81.213],
-    ["M9", 9.352, 104.547], ["M9", 9.352, 107.880], ["M9", 9.352, 111.213], ["M9", 13.352, 104.547], ["M9", 13.352, 107.880], ["M9", 13.352, 111.213], ["M9", 17.352, 104.547], ["M9", 17.352, 107.880], ["M9", 17.352, 111.213],
-    ["M9", 69.352, 104.547], ["M9", 69.352, 107.880], ["M9", 69.352, 111.213], ["M9", 73.352, 104.547], ["M9", 73.352, 107.880], ["M9", 73.352, 111.213], ["M9", 77.352, 104.547], ["M9", 77.352, 107.880], ["M9", 77.352, 111.213],
-    ["M9", 129.352, 104.547], ["M9", 129.352, 107.880], ["M9", 129.352, 111.213], ["M9", 133.352, 104.547], ["M9", 133.352, 107.880], ["M9", 133.352, 111.213], ["M9", 137.352, 104.547], ["M9", 137.352, 107.880], ["M9", 137.352, 111.213],
-    ["M9", 249.352, 104.547], ["M9", 249.352, 107.880], ["M9", 249.352, 111.213], ["M9", 253.352, 104.547], ["M9", 253.352, 107.880], ["M9", 253.352, 111.213], ["M9", 257.352, 104.547], ["M9", 257.352, 107.880], ["M9", 257.352, 111.213],
-    ["M9", 309.352, 104.547], ["M9", 309.352, 107.880], ["M9", 309.352, 111.213], ["M9", 313.352, 104.547], ["M9", 313.352, 107.880], ["M9", 313.352, 111.213], ["M9", 317.352, 104.547], ["M9", 317.352, 107.880], ["M9", 317.352, 111.213],
-    ["M9", 369.352, 104.547], ["M9", 369.352, 107.880], ["M9", 369.352, 111.213], ["M9", 373.352, 104.547], ["M9", 373.352, 107.880], ["M9", 373.352, 111.213], ["M9", 377.352, 104.547], ["M9", 377.352, 107.880], ["M9", 377.352, 111.213],
-    ["M9", 9.352, 134.547], ["M9", 9.352, 137.880], ["M9", 9.352, 141.213], ["M9", 13.352, 134.547], ["M9", 13.352, 137.880], ["M9", 13.352, 141.213], ["M9", 17.352, 134.547], ["M9", 17.352, 137.880], ["M9", 17.352, 141.213],
-    ["M9", 69.352, 134.547], ["M9", 69.352, 137.880], ["M9", 69.352, 141.213], ["M9", 73.352, 134.547], ["M9", 73.352, 137.880], ["M9", 73.352, 141.213], ["M9", 77.352, 134.547], ["M9", 77.352, 137.880], ["M9", 77.352, 141.213],
-    ["M9", 129.352, 134.547], ["M9", 129.352, 137.880], ["M9", 129.352, 141.213], ["M9", 133.352, 134.547], ["M9", 133.352, 137.880], ["M9", 133.352, 141.213], ["M9", 137.352, 134.547], ["M9", 137.352, 137.880], ["M9", 137.352, 141.213],
-    ["M9", 189.352, 134.547], ["M9", 189.352, 137.880], ["M9", 189.352, 141.213], ["M9", 193.352, 134.547], ["M9", 193.352, 137.880], ["M9", 193.352, 141.213], ["M9", 197.352, 134.547], ["M9", 197.352, 137.880], ["M9", 197.352, 141.213],
-    ["M9", 249.352, 134.547], ["M9", 249.352, 137.880], ["M9", 249.352, 141.213], ["M9", 253.352, 134.547], ["M9", 253.352, 137.880], ["M9", 253.352, 141.213], ["M9", 257.352, 134.547], ["M9", 257.352, 137.880], ["M9", 257.352, 141.213],
-    ["M9", 309.352, 134.547], ["M9", 309.352, 137.880], ["M9", 309.352, 141.213], ["M9", 313.352, 134.547], ["M9", 313.352, 137.880], ["M9", 313.352, 141.213], ["M9", 317.352, 134.547], ["M9", 317.352, 137.880], ["M9", 317.352, 141.213],
-    ["M9", 369.352, 134.547], ["M9", 369.352, 137.880], ["M9", 369.352, 141.213], ["M9", 373.352, 134.547], ["M9", 373.352, 137.880], ["M9", 373.352, 141.213], ["M9", 377.352, 134.547], ["M9", 377.352, 137.880], ["M9", 377.352, 141.213],
-    ["M9", 9.352, 164.547], ["M9", 9.352, 167.880], ["M9", 9.352, 171.213], ["M9", 13.352, 164.547], ["M9", 13.352, 167.880], ["M9", 13.352, 171.213], ["M9", 17.352, 164.547], ["M9", 17.352, 167.880], ["M9", 17.352, 171.213],
-    ["M9", 69.352, 164.547], ["M9", 69.352, 167.880], ["M9", 69.352, 171.213], ["M9", 73.352, 164.547], ["M9", 73.352, 167.880], ["M9", 73.352, 171.213], ["M9", 77.352, 164.547], ["M9", 77.352, 167.880], ["M9", 77.352, 171.213],
-    ["M9", 129.352, 164.547], ["M9", 129.352, 167.880], ["M9", 129.352, 171.213], ["M9", 133.352, 164.547], ["M9", 133.352, 167.880], ["M9", 133.352, 171.213], ["M9", 137.352, 164.547], ["M9", 137.352, 167.880], ["M9", 137.352, 171.213],
-    ["M9", 189.352, 164.547], ["M9", 189.352, 167.880], ["M9", 189.352, 171.213], ["M9", 193.352, 164.547], ["M9", 193.352, 167.880], ["M9", 193.352, 171.213], ["M9", 197.352, 164.547], ["M9", 197.352, 167.880], ["M9", 197.352, 171.213],
-    ["M9", 249.352, 164.547], ["M9", 249.352, 167.880], ["M9", 249.352, 171.213], ["M9", 253.352, 164.547], ["M9", 253.352, 167.880], ["M9", 253.352, 171.213], ["M9", 257.352, 164.547], ["M9", 257.352, 167.880], ["M9", 257.352, 171.213],
-    ["M9", 309.352, 164.547], ["M9", 309.352, 167.880], ["M9", 309.352, 171.213], ["M9", 313.352, 164.547], ["M9", 313.352, 167.880], ["M9", 313.352, 171.213], ["M9", 317.352, 164.547], ["M9", 317.352, 167.880], ["M9", 317.352, 171.213],
-    ["M9", 369.352, 164.547], ["M9", 369.352, 167.880], ["M9", 369.352, 171.213], ["M9", 373.352, 164.547], ["M9", 373.352, 167.880], ["M9", 373.352, 171.213], ["M9", 377.352, 164.547], ["M9", 377.352, 167.880], ["M9", 377.352, 171.213],
-    ["M9", 9.352, 194.547], ["M9", 9.352, 197.880], ["M9", 9.352, 201.213], ["M9", 13.352, 194.547], ["M9", 13.352, 197.880], ["M9", 13.352, 201.213], ["M9", 17.352, 194.547], ["M9", 17.352, 197.880], ["M9", 17.352, 201.213],
-    ["M9", 69.352, 194.547], ["M9", 69.352, 197.880], ["M9", 69.352, 201.213], ["M9", 73.352, 194.547], ["M9", 73.352, 197.880], ["M9", 73.352, 201.213], ["M9", 77.352, 194.547], ["M9", 77.352, 197.880], ["M9", 77.352, 201.213],
-    ["M9", 129.352, 194.547], ["M9", 129.352, 197.880], ["M9", 129.352, 201.213], ["M9", 133.352, 194.547], ["M9", 133.352, 197.880], ["M9", 133.352, 201.213], ["M9", 137.352, 194.547], ["M9", 137.352, 197.880], ["M9", 137.352, 201.213],
-    ["M9", 189.352, 194.547], ["M9", 189.352, 197.880], ["M9", 189.352, 201.213], ["M9", 193.352, 194.547], ["M9", 193.352, 197.880], ["M9", 193.352, 201.213], ["M9", 197.352, 194.547], ["M9", 197.352, 197.880], ["M9", 197.352, 201.213],
-    ["M9", 249.352, 194.547], ["M9", 249.352, 197.880], ["M9", 249.352, 201.213], ["M9", 253.352, 194.547], ["M9", 253.352, 197.880], ["M9", 253.352, 201.213], ["M9", 257.352, 194.547], ["M9", 257.352, 197.880], ["M9", 257.352, 201.213],
-    ["M9", 309.352, 194.547], ["M9", 309.352, 197.880], ["M9", 309.352, 201.213], ["M9", 313.352, 194.547], ["M9", 313.352, 197.880], ["M9", 313.352, 201.213], ["M9", 317.352, 194.547], ["M9", 317.352, 197.880], ["M9", 317.352, 201.213],
-    ["M9", 369.352, 194.547], ["M9", 369.352, 197.880], ["M9", 369.352, 201.213], ["M9", 373.352, 194.547], ["M9", 373.352, 197.880], ["M9", 373.352, 201.213], ["M9", 377.352, 194.547], ["M9", 377.352, 197.880], ["M9", 377.352, 201.213],
+    ["M9", 13.256, 16.167], ["M9", 13.256, 19.500], ["M9", 13.256, 22.833], ["M9", 17.256, 16.167], ["M9", 17.256, 19.500], ["M9", 17.256, 22.833], ["M9", 21.256, 16.167], ["M9", 21.256, 19.500], ["M9", 21.256, 22.833],
+    ["M9", 73.256, 16.167], ["M9", 73.256, 19.500], ["M9", 73.256, 22.833], ["M9", 77.256, 16.167], ["M9", 77.256, 19.500], ["M9", 77.256, 22.833], ["M9", 81.256, 16.167], ["M9", 81.256, 19.500], ["M9", 81.256, 22.833],
+    ["M9", 133.256, 16.167], ["M9", 133.256, 19.500], ["M9", 133.256, 22.833], ["M9", 137.256, 16.167], ["M9", 137.256, 19.500], ["M9", 137.256, 22.833], ["M9", 141.256, 16.167], ["M9", 141.256, 19.500], ["M9", 141.256, 22.833],
+    ["M9", 193.256, 16.167], ["M9", 193.256, 19.500], ["M9", 193.256, 22.833], ["M9", 197.256, 16.167], ["M9", 197.256, 19.500], ["M9", 197.256, 22.833], ["M9", 201.256, 16.167], ["M9", 201.256, 19.500], ["M9", 201.256, 22.833],
+    ["M9", 253.256, 16.167], ["M9", 253.256, 19.500], ["M9", 253.256, 22.833], ["M9", 257.256, 16.167], ["M9", 257.256, 19.500], ["M9", 257.256, 22.833], ["M9", 261.256, 16.167], ["M9", 261.256, 19.500], ["M9", 261.256, 22.833],
+    ["M9", 313.256, 16.167], ["M9", 313.256, 19.500], ["M9", 313.256, 22.833], ["M9", 317.256, 16.167], ["M9", 317.256, 19.500], ["M9", 317.256, 22.833], ["M9", 321.256, 16.167], ["M9", 321.256, 19.500], ["M9", 321.256, 22.833],
+    ["M9", 373.256, 16.167], ["M9", 373.256, 19.500], ["M9", 373.256, 22.833], ["M9", 377.256, 16.167], ["M9", 377.256, 19.500], ["M9", 377.256, 22.833], ["M9", 381.256, 16.167], ["M9", 381.256, 19.500], ["M9", 381.256, 22.833],
+    ["M9", 13.256, 46.167], ["M9", 13.256, 49.500], ["M9", 13.256, 52.833], ["M9", 17.256, 46.167], ["M9", 17.256, 49.500], ["M9", 17.256, 52.833], ["M9", 21.256, 46.167], ["M9", 21.256, 49.500], ["M9", 21.256, 52.833],
+    ["M9", 73.256, 46.167], ["M9", 73.256, 49.500], ["M9", 73.256, 52.833], ["M9", 77.256, 46.167], ["M9", 77.256, 49.500], ["M9", 77.256, 52.833], ["M9", 81.256, 46.167], ["M9", 81.256, 49.500], ["M9", 81.256, 52.833],
+    ["M9", 133.256, 46.167], ["M9", 133.256, 49.500], ["M9", 133.256, 52.833], ["M9", 137.256, 46.167], ["M9", 137.256, 49.500], ["M9", 137.256, 52.833], ["M9", 141.256, 46.167], ["M9", 141.256, 49.500], ["M9", 141.256, 52.833],
+    ["M9", 193.256, 46.167], ["M9", 193.256, 49.500], ["M9", 193.256, 52.833], ["M9", 197.256, 46.167], ["M9", 197.256, 49.500], ["M9", 197.256, 52.833], ["M9", 201.256, 46.167], ["M9", 201.256, 49.500], ["M9", 201.256, 52.833],
+    ["M9", 253.256, 46.167], ["M9", 253.256, 49.500], ["M9", 253.256, 52.833], ["M9", 257.256, 46.167], ["M9", 257.256, 49.500], ["M9", 257.256, 52.833], ["M9", 261.256, 46.167], ["M9", 261.256, 49.500], ["M9", 261.256, 52.833],
+    ["M9", 313.256, 46.167], ["M9", 313.256, 49.500], ["M9", 313.256, 52.833], ["M9", 317.256, 46.167], ["M9", 317.256, 49.500], ["M9", 317.256, 52.833], ["M9", 321.256, 46.167], ["M9", 321.256, 49.500], ["M9", 321.256, 52.833],
+    ["M9", 373.256, 46.167], ["M9", 373.256, 49.500], ["M9", 373.256, 52.833], ["M9", 377.256, 46.167], ["M9", 377.256, 49.500], ["M9", 377.256, 52.833], ["M9", 381.256, 46.167], ["M9", 381.256, 49.500], ["M9", 381.256, 52.833],
+    ["M9", 13.256, 76.167], ["M9", 13.256, 79.500], ["M9", 13.256, 82.833], ["M9", 17.256, 76.167], ["M9", 17.256, 79.500], ["M9", 17.256, 82.833], ["M9", 21.256, 76.167], ["M9", 21.256, 79.500], ["M9", 21.256, 82.833],
+    ["M9", 73.256, 76.167], ["M9", 73.256, 79.500], ["M9", 73.256, 82.833], ["M9", 77.256, 76.167], ["M9", 77.256, 79.500], ["M9", 77.256, 82.833], ["M9", 81.256, 76.167], ["M9", 81.256, 79.500], ["M9", 81.256, 82.833],
+    ["M9", 133.256, 76.167], ["M9", 133.256, 79.500], ["M9", 133.256, 82.833], ["M9", 137.256, 76.167], ["M9", 137.256, 79.500], ["M9", 137.256, 82.833], ["M9", 141.256, 76.167], ["M9", 141.256, 79.500], ["M9", 141.256, 82.833],
+    ["M9", 193.256, 76.167], ["M9", 193.256, 79.500], ["M9", 193.256, 82.833], ["M9", 197.256, 76.167], ["M9", 197.256, 79.500], ["M9", 197.256, 82.833], ["M9", 201.256, 76.167], ["M9", 201.256, 79.500], ["M9", 201.256, 82.833],
+    ["M9", 253.256, 76.167], ["M9", 253.256, 79.500], ["M9", 253.256, 82.833], ["M9", 257.256, 76.167], ["M9", 257.256, 79.500], ["M9", 257.256, 82.833], ["M9", 261.256, 76.167], ["M9", 261.256, 79.500], ["M9", 261.256, 82.833],
+    ["M9", 313.256, 76.167], ["M9", 313.256, 79.500], ["M9", 313.256, 82.833], ["M9", 317.256, 76.167], ["M9", 317.256, 79.500], ["M9", 317.256, 82.833], ["M9", 321.256, 76.167], ["M9", 321.256, 79.500], ["M9", 321.256, 82.833],
+    ["M9", 373.256, 76.167], ["M9", 373.256, 79.500], ["M9", 373.256, 82.833], ["M9", 377.256, 76.167], ["M9", 377.256, 79.500], ["M9", 377.256, 82.833], ["M9", 381.256, 76.167], ["M9", 381.256, 79.500], ["M9", 381.256, 82.833],
+    ["M9", 13.256, 106.167], ["M9", 13.256, 109.500], ["M9", 13.256, 112.833], ["M9", 17.256, 106.167], ["M9", 17.256, 109.500], ["M9", 17.256, 112.833], ["M9", 21.256, 106.167], ["M9", 21.256, 109.500], ["M9", 21.256, 112.833],
+    ["M9", 73.256, 106.167], ["M9", 73.256, 109.500], ["M9", 73.256, 112.833], ["M9", 77.256, 106.167], ["M9", 77.256, 109.500], ["M9", 77.256, 112.833], ["M9", 81.256, 106.167], ["M9", 81.256, 109.500], ["M9", 81.256, 112.833],
+    ["M9", 133.256, 106.167], ["M9", 133.256, 109.500], ["M9", 133.256, 112.833], ["M9", 137.256, 106.167], ["M9", 137.256, 109.500], ["M9", 137.256, 112.833], ["M9", 141.256, 106.167], ["M9", 141.256, 109.500], ["M9", 141.256, 112.833],
+    ["M9", 253.256, 106.167], ["M9", 253.256, 109.500], ["M9", 253.256, 112.833], ["M9", 257.256, 106.167], ["M9", 257.256, 109.500], ["M9", 257.256, 112.833], ["M9", 261.256, 106.167], ["M9", 261.256, 109.500], ["M9", 261.256, 112.833],
+    ["M9", 313.256, 106.167], ["M9", 313.256, 109.500], ["M9", 313.256, 112.833], ["M9", 317.256, 106.167], ["M9", 317.256, 109.500], ["M9", 317.256, 112.833], ["M9", 321.256, 106.167], ["M9", 321.256, 109.500], ["M9", 321.256, 112.833],
+    ["M9", 373.256, 106.167], ["M9", 373.256, 109.500], ["M9", 373.256, 112.833], ["M9", 377.256, 106.167], ["M9", 377.256, 109.500], ["M9", 377.256, 112.833], ["M9", 381.256, 106.167], ["M9", 381.256, 109.500], ["M9", 381.256, 112.833],
+    ["M9", 13.256, 136.167], ["M9", 13.256, 139.500], ["M9", 13.256, 142.833], ["M9", 17.256, 136.167], ["M9", 17.256, 139.500], ["M9", 17.256, 142.833], ["M9", 21.256, 136.167], ["M9", 21.256, 139.500], ["M9", 21.256, 142.833],
+    ["M9", 73.256, 136.167], ["M9", 73.256, 139.500], ["M9", 73.256, 142.833], ["M9", 77.256, 136.167], ["M9", 77.256, 139.500], ["M9", 77.256, 142.833], ["M9", 81.256, 136.167], ["M9", 81.256, 139.500], ["M9", 81.256, 142.833],
+    ["M9", 133.256, 136.167], ["M9", 133.256, 139.500], ["M9", 133.256, 142.833], ["M9", 137.256, 136.167], ["M9", 137.256, 139.500], ["M9", 137.256, 142.833], ["M9", 141.256, 136.167], ["M9", 141.256, 139.500], ["M9", 141.256, 142.833],
+    ["M9", 193.256, 136.167], ["M9", 193.256, 139.500], ["M9", 193.256, 142.833], ["M9", 197.256, 136.167], ["M9", 197.256, 139.500], ["M9", 197.256, 142.833], ["M9", 201.256, 136.167], ["M9", 201.256, 139.500], ["M9", 201.256, 142.833],
+    ["M9", 253.256, 136.167], ["M9", 253.256, 139.500], ["M9", 253.256, 142.833], ["M9", 257.256, 136.167], ["M9", 257.256, 139.500], ["M9", 257.256, 142.833], ["M9", 261.256, 136.167], ["M9", 261.256, 139.500], ["M9", 261.256, 142.833],
+    ["M9", 313.256, 136.167], ["M9", 313.256, 139.500], ["M9", 313.256, 142.833], ["M9", 317.256, 136.167], ["M9", 317.256, 139.500], ["M9", 317.256, 142.833], ["M9", 321.256, 136.167], ["M9", 321.256, 139.500], ["M9", 321.256, 142.833],
+    ["M9", 373.256, 136.167], ["M9", 373.256, 139.500], ["M9", 373.256, 142.833], ["M9", 377.256, 136.167], ["M9", 377.256, 139.500], ["M9", 377.256, 142.833], ["M9", 381.256, 136.167], ["M9", 381.256, 139.500], ["M9", 381.256, 142.833],
+    ["M9", 13.256, 166.167], ["M9", 13.256, 169.500], ["M9", 13.256, 172.833], ["M9", 17.256, 166.167], ["M9", 17.256, 169.500], ["M9", 17.256, 172.833], ["M9", 21.256, 166.167], ["M9", 21.256, 169.500], ["M9", 21.256, 172.833],
+    ["M9", 73.256, 166.167], ["M9", 73.256, 169.500], ["M9", 73.256, 172.833], ["M9", 77.256, 166.167], ["M9", 77.256, 169.500], ["M9", 77.256, 172.833], ["M9", 81.256, 166.167], ["M9", 81.256, 169.500], ["M9", 81.256, 172.833],
+    ["M9", 133.256, 166.167], ["M9", 133.256, 169.500], ["M9", 133.256, 172.833], ["M9", 137.256, 166.167], ["M9", 137.256, 169.500], ["M9", 137.256, 172.833], ["M9", 141.256, 166.167], ["M9", 141.256, 169.500], ["M9", 141.256, 172.833],
+    ["M9", 193.256, 166.167], ["M9", 193.256, 169.500], ["M9", 193.256, 172.833], ["M9", 197.256, 166.167], ["M9", 197.256, 169.500], ["M9", 197.256, 172.833], ["M9", 201.256, 166.167], ["M9", 201.256, 169.500], ["M9", 201.256, 172.833],
+    ["M9", 253.256, 166.167], ["M9", 253.256, 169.500], ["M9", 253.256, 172.833], ["M9", 257.256, 166.167], ["M9", 257.256, 169.500], ["M9", 257.256, 172.833], ["M9", 261.256, 166.167], ["M9", 261.256, 169.500], ["M9", 261.256, 172.833],
+    ["M9", 313.256, 166.167], ["M9", 313.256, 169.500], ["M9", 313.256, 172.833], ["M9", 317.256, 166.167], ["M9", 317.256, 169.500], ["M9", 317.256, 172.833], ["M9", 321.256, 166.167], ["M9", 321.256, 169.500], ["M9", 321.256, 172.833],
+    ["M9", 373.256, 166.167], ["M9", 373.256, 169.500], ["M9", 373.256, 172.833], ["M9", 377.256, 166.167], ["M9", 377.256, 169.500], ["M9", 377.256, 172.833], ["M9", 381.256, 166.167], ["M9", 381.256, 169.500], ["M9", 381.256, 172.833],
+    ["M9", 13.256, 196.167], ["M9", 13.256, 199.500], ["M9", 13.256, 202.833], ["M9", 17.256, 196.167], ["M9", 17.256, 199.500], ["M9", 17.256, 202.833], ["M9", 21.256, 196.167], ["M9", 21.256, 199.500], ["M9", 21.256, 202.833],
+    ["M9", 73.256, 196.167], ["M9", 73.256, 199.500], ["M9", 73.256, 202.833], ["M9", 77.256, 196.167], ["M9", 77.256, 199.500], ["M9", 77.256, 202.833], ["M9", 81.256, 196.167], ["M9", 81.256, 199.500], ["M9", 81.256, 202.833],
+    ["M9", 133.256, 196.167], ["M9", 133.256, 199.500], ["M9", 133.256, 202.833], ["M9", 137.256, 196.167], ["M9", 137.256, 199.500], ["M9", 137.256, 202.833], ["M9", 141.256, 196.167], ["M9", 141.256, 199.500], ["M9", 141.256, 202.833],
+    ["M9", 193.256, 196.167], ["M9", 193.256, 199.500], ["M9", 193.256, 202.833], ["M9", 197.256, 196.167], ["M9", 197.256, 199.500], ["M9", 197.256, 202.833], ["M9", 201.256, 196.167], ["M9", 201.256, 199.500], ["M9", 201.256, 202.833],
+    ["M9", 253.256, 196.167], ["M9", 253.256, 199.500], ["M9", 253.256, 202.833], ["M9", 257.256, 196.167], ["M9", 257.256, 199.500], ["M9", 257.256, 202.833], ["M9", 261.256, 196.167], ["M9", 261.256, 199.500], ["M9", 261.256, 202.833],
+    ["M9", 313.256, 196.167], ["M9", 313.256, 199.500], ["M9", 313.256, 202.833], ["M9", 317.256, 196.167], ["M9", 317.256, 199.500], ["M9", 317.256, 202.833], ["M9", 321.256, 196.167], ["M9", 321.256, 199.500], ["M9", 321.256, 202.833],
+    ["M9", 373.256, 196.167], ["M9", 373.256, 199.500], ["M9", 373.256, 202.833], ["M9", 377.256, 196.167], ["M9", 377.256, 199.500], ["M9", 377.256, 202.833], ["M9", 381.256, 196.167], ["M9", 381.256, 199.500], ["M9", 381.256, 202.833]
 ]
 sources.VSS = [
-    ["M9", 39.352, 14.547], ["M9", 39.352, 17.880], ["M9", 39.352, 21.213], ["M9", 43.352, 14.547], ["M9", 43.352, 17.880], ["M9", 43.352, 21.213], ["M9", 47.352, 14.547], ["M9", 47.352, 17.880], ["M9", 47.352, 21.213],
-    ["M9", 99.352, 14.547], ["M9", 99.352, 17.880], ["M9", 99.352, 21.213], ["M9", 103.352, 14.547], ["M9", 103.352, 17.880], ["M9", 103.352, 21.213], ["M9", 107.352, 14.547], ["M9", 107.352, 17.880], ["M9", 107.352, 21.213],
-    ["M9", 159.352, 14.547], ["M9", 159.352, 17.880], ["M9", 159.352, 21.213], ["M9", 163.352, 14.547], ["M9", 163.352, 17.880], ["M9", 163.352, 21.213], ["M9", 167.352, 14.547], ["M9", 167.352, 17.880], ["M9", 167.352, 21.213],
-    ["M9", 219.352, 14.547], ["M9", 219.352, 17.880], ["M9", 219.352, 21.213], ["M9", 223.352, 14.547], ["M9", 223.352, 17.880], ["M9", 223.352, 21.213], ["M9", 227.352, 14.547], ["M9", 227.352, 17.880], ["M9", 227.352, 21.213],
-    ["M9", 279.352, 14.547], ["M9", 279.352, 17.880], ["M9", 279.352, 21.213], ["M9", 283.352, 14.547], ["M9", 283.352, 17.880], ["M9", 283.352, 21.213], ["M9", 287.352, 14.547], ["M9", 287.352, 17.880], ["M9", 287.352, 21.213],
-    ["M9", 339.352, 14.547], ["M9", 339.352, 17.880], ["M9", 339.352, 21.213], ["M9", 343.352, 14.547], ["M9", 343.352, 17.880], ["M9", 343.352, 21.213], ["M9", 347.352, 14.547], ["M9", 347.352, 17.880], ["M9", 347.352, 21.213],
-    ["M9", 399.352, 14.547], ["M9", 399.352, 17.880], ["M9", 399.352, 21.213], ["M9", 403.352, 14.547], ["M9", 403.352, 17.880], ["M9", 403.352, 21.213], ["M9", 407.352, 14.547], ["M9", 407.352, 17.880], ["M9", 407.352, 21.213],
-    ["M9", 39.352, 44.547], ["M9", 39.352, 47.880], ["M9", 39.352, 51.213], ["M9", 43.352, 44.547], ["M9", 43.352, 47.880], ["M9", 43.352, 51.213], ["M9", 47.352, 44.547], ["M9", 47.352, 47.880], ["M9", 47.352, 51.213],
-    ["M9", 99.352, 44.547], ["M9", 99.352, 47.880], ["M9", 99.352, 51.213], ["M9", 103.352, 44.547], ["M9", 103.352, 47.880], ["M9", 103.352, 51.213], ["M9", 107.352, 44.547], ["M9", 107.352, 47.880], ["M9", 107.352, 51.213],
-    ["M9", 159.352, 44.547], ["M9", 159.352, 47.880], ["M9", 159.352, 51.213], ["M9", 163.352, 44.547], ["M9", 163.352, 47.880], ["M9", 163.352, 51.213], ["M9", 167.352, 44.547], ["M9", 167.352, 47.880], ["M9", 167.352, 51.213],
-    ["M9", 219.352, 44.547], ["M9", 219.352, 47.880], ["M9", 219.352, 51.213], ["M9", 223.352, 44.547], ["M9", 223.352, 47.880], ["M9", 223.352, 51.213], ["M9", 227.352, 44.547], ["M9", 227.352, 47.880], ["M9", 227.352, 51.213],
-    ["M9", 279.352, 44.547], ["M9", 279.352, 47.880], ["M9", 279.352, 51.213], ["M9", 283.352, 44.547], ["M9", 283.352, 47.880], ["M9", 283.352, 51.213], ["M9", 287.352, 44.547], ["M9", 287.352, 47.880], ["M9", 287.352, 51.213],
-    ["M9", 339.352, 44.547], ["M9", 339.352, 47.880], ["M9", 339.352, 51.213], ["M9", 343.352, 44.547], ["M9", 343.352, 47.880], ["M9", 343.352, 51.213], ["M9", 347.352, 44.547], ["M9", 347.352, 47.880], ["M9", 347.352, 51.213],
-    ["M9", 399.352, 44.547], ["M9", 399.352, 47.880], ["M9", 399.352, 51.213], ["M9", 403.352, 44.547], ["M9", 403.352, 47.880], ["M9", 403.352, 51.213], ["M9", 407.352, 44.547], ["M9", 407.352, 47.880], ["M9", 407.352, 51.213],
-    ["M9", 39.352, 74.547], ["M9", 39.352, 77.880], ["M9", 39.352, 81.213], ["M9", 43.352, 74.547], ["M9", 43.352, 77.880], ["M9", 43.352, 81.213], ["M9", 47.352, 74.547], ["M9", 47.352, 77.880], ["M9", 47.352, 81.213],
-    ["M9", 99.352, 74.547], ["M9", 99.352, 77.880], ["M9", 99.352, 81.213], ["M9", 103.352, 74.547], ["M9", 103.352, 77.880], ["M9", 103.352, 81.213], ["M9", 107.352, 74.547], ["M9", 107.352, 77.880], ["M9", 107.352, 81.213],
-    ["M9", 159.352, 74.547], ["M9", 159.352, 77.880], ["M9", 159.352, 81.213], ["M9", 163.352, 74.547], ["M9", 163.352, 77.880], ["M9", 163.352, 81.213], ["M9", 167.352, 74.547], ["M9", 167.352, 77.880], ["M9", 167.352, 81.213],
-    ["M9", 219.352, 74.547], ["M9", 219.352, 77.880], ["M9", 219.352, 81.213], ["M9", 223.352, 74.547], ["M9", 223.352, 77.880], ["M9", 223.352, 81.213], ["M9", 227.352, 74.547], ["M9", 227.352, 77.880], ["M9", 227.352, 81.213],
-    ["M9", 279.352, 74.547], ["M9", 279.352, 77.880], ["M9", 279.352, 81.213], ["M9", 283.352, 74.547], ["M9", 283.352, 77.880], ["M9", 283.352, 81.213], ["M9", 287.352, 74.547], ["M9", 287.352, 77.880], ["M9", 287.352, 81.213],
-    ["M9", 339.352, 74.547], ["M9", 339.352, 77.880], ["M9", 339.352, 81.213], ["M9", 343.352, 74.547], ["M9", 343.352, 77.880], ["M9", 343.352, 81.213], ["M9", 347.352, 74.547], ["M9", 347.352, 77.880], ["M9", 347.352, 81.213],
-    ["M9", 399.352, 74.547], ["M9", 399.352, 77.880], ["M9", 399.352, 81.213], ["M9", 403.352, 74.547], ["M9", 403.352, 77.880], ["M9", 403.352, 81.213], ["M9", 407.352, 74.547], ["M9", 407.352, 77.880], ["M9", 407.352, 81.213],
-    ["M9", 39.352, 104.547], ["M9", 39.352, 107.880], ["M9", 39.352, 111.213], ["M9", 43.352, 104.547], ["M9", 43.352, 107.880], ["M9", 43.352, 111.213], ["M9", 47.352, 104.547], ["M9", 47.352, 107.880], ["M9", 47.352, 111.213],
-    ["M9", 99.352, 104.547], ["M9", 99.352, 107.880], ["M9", 99.352, 111.213], ["M9", 103.352, 104.547], ["M9", 103.352, 107.880], ["M9", 103.352, 111.213], ["M9", 107.352, 104.547], ["M9", 107.352, 107.880], ["M9", 107.352, 111.213],
-    ["M9", 279.352, 104.547], ["M9", 279.352, 107.880], ["M9", 279.352, 111.213], ["M9", 283.352, 104.547], ["M9", 283.352, 107.880], ["M9", 283.352, 111.213], ["M9", 287.352, 104.547], ["M9", 287.352, 107.880], ["M9", 287.352, 111.213],
-    ["M9", 339.352, 104.547], ["M9", 339.352, 107.880], ["M9", 339.352, 111.213], ["M9", 343.352, 104.547], ["M9", 343.352, 107.880], ["M9", 343.352, 111.213], ["M9", 347.352, 104.547], ["M9", 347.352, 107.880], ["M9", 347.352, 111.213],
-    ["M9", 399.352, 104.547], ["M9", 399.352, 107.880], ["M9", 399.352, 111.213], ["M9", 403.352, 104.547], ["M9", 403.352, 107.880], ["M9", 403.352, 111.213], ["M9", 407.352, 104.547], ["M9", 407.352, 107.880], ["M9", 407.352, 111.213],
-    ["M9", 39.352, 134.547], ["M9", 39.352, 137.880], ["M9", 39.352, 141.213], ["M9", 43.352, 134.547], ["M9", 43.352, 137.880], ["M9", 43.352, 141.213], ["M9", 47.352, 134.547], ["M9", 47.352, 137.880], ["M9", 47.352, 141.213],
-    ["M9", 99.352, 134.547], ["M9", 99.352, 137.880], ["M9", 99.352, 141.213], ["M9", 103.352, 134.547], ["M9", 103.352, 137.880], ["M9", 103.352, 141.213], ["M9", 107.352, 134.547], ["M9", 107.352, 137.880], ["M9", 107.352, 141.213],
-    ["M9", 159.352, 134.547], ["M9", 159.352, 137.880], ["M9", 159.352, 141.213], ["M9", 163.352, 134.547], ["M9", 163.352, 137.880], ["M9", 163.352, 141.213], ["M9", 167.352, 134.547], ["M9", 167.352, 137.880], ["M9", 167.352, 141.213],
-    ["M9", 219.352, 134.547], ["M9", 219.352, 137.880], ["M9", 219.352, 141.213], ["M9", 223.352, 134.547], ["M9", 223.352, 137.880], ["M9", 223.352, 141.213], ["M9", 227.352, 134.547], ["M9", 227.352, 137.880], ["M9", 227.352, 141.213],
-    ["M9", 279.352, 134.547], ["M9", 279.352, 137.880], ["M9", 279.352, 141.213], ["M9", 283.352, 134.547], ["M9", 283.352, 137.880], ["M9", 283.352, 141.213], ["M9", 287.352, 134.547], ["M9", 287.352, 137.880], ["M9", 287.352, 141.213],
-    ["M9", 339.352, 134.547], ["M9", 339.352, 137.880], ["M9", 339.352, 141.213], ["M9", 343.352, 134.547], ["M9", 343.352, 137.880], ["M9", 343.352, 141.213], ["M9", 347.352, 134.547], ["M9", 347.352, 137.880], ["M9", 347.352, 141.213],
-    ["M9", 399.352, 134.547], ["M9", 399.352, 137.880], ["M9", 399.352, 141.213], ["M9", 403.352, 134.547], ["M9", 403.352, 137.880], ["M9", 403.352, 141.213], ["M9", 407.352, 134.547], ["M9", 407.352, 137.880], ["M9", 407.352, 141.213],
-    ["M9", 39.352, 164.547], ["M9", 39.352, 167.880], ["M9", 39.352, 171.213], ["M9", 43.352, 164.547], ["M9", 43.352, 167.880], ["M9", 43.352, 171.213], ["M9", 47.352, 164.547], ["M9", 47.352, 167.880], ["M9", 47.352, 171.213],
-    ["M9", 99.352, 164.547], ["M9", 99.352, 167.880], ["M9", 99.352, 171.213], ["M9", 103.352, 164.547], ["M9", 103.352, 167.880], ["M9", 103.352, 171.213], ["M9", 107.352, 164.547], ["M9", 107.352, 167.880], ["M9", 107.352, 171.213],
-    ["M9", 159.352, 164.547], ["M9", 159.352, 167.880], ["M9", 159.352, 171.213], ["M9", 163.352, 164.547], ["M9", 163.352, 167.880], ["M9", 163.352, 171.213], ["M9", 167.352, 164.547], ["M9", 167.352, 167.880], ["M9", 167.352, 171.213],
-    ["M9", 219.352, 164.547], ["M9", 219.352, 167.880], ["M9", 219.352, 171.213], ["M9", 223.352, 164.547], ["M9", 223.352, 167.880], ["M9", 223.352, 171.213], ["M9", 227.352, 164.547], ["M9", 227.352, 167.880], ["M9", 227.352, 171.213],
-    ["M9", 279.352, 164.547], ["M9", 279.352, 167.880], ["M9", 279.352, 171.213], ["M9", 283.352, 164.547], ["M9", 283.352, 167.880], ["M9", 283.352, 171.213], ["M9", 287.352, 164.547], ["M9", 287.352, 167.880], ["M9", 287.352, 171.213],
-    ["M9", 339.352, 164.547], ["M9", 339.352, 167.880], ["M9", 339.352, 171.213], ["M9", 343.352, 164.547], ["M9", 343.352, 167.880], ["M9", 343.352, 171.213], ["M9", 347.352, 164.547], ["M9", 347.352, 167.880], ["M9", 347.352, 171.213],
-    ["M9", 399.352, 164.547], ["M9", 399.352, 167.880], ["M9", 399.352, 171.213], ["M9", 403.352, 164.547], ["M9", 403.352, 167.880], ["M9", 403.352, 171.213], ["M9", 407.352, 164.547], ["M9", 407.352, 167.880], ["M9", 407.352, 171.213],
-    ["M9", 39.352, 194.547], ["M9", 39.352, 197.880], ["M9", 39.352, 201.213], ["M9", 43.352, 194.547], ["M9", 43.352, 197.880], ["M9", 43.352, 201.213], ["M9", 47.352, 194.547], ["M9", 47.352, 197.880], ["M9", 47.352, 201.213],
-    ["M9", 99.352, 194.547], ["M9", 99.352, 197.880], ["M9", 99.352, 201.213], ["M9", 103.352, 194.547], ["M9", 103.352, 197.880], ["M9", 103.352, 201.213], ["M9", 107.352, 194.547], ["M9", 107.352, 197.880], ["M9", 107.352, 201.213],
-    ["M9", 159.352, 194.547], ["M9", 159.352, 197.880], ["M9", 159.352, 201.213], ["M9", 163.352, 194.547], ["M9", 163.352, 197.880], ["M9", 163.352, 201.213], ["M9", 167.352, 194.547], ["M9", 167.352, 197.880], ["M9", 167.352, 201.213],
-    ["M9", 219.352, 194.547], ["M9", 219.352, 197.880], ["M9", 219.352, 201.213], ["M9", 223.352, 194.547], ["M9", 223.352, 197.880], ["M9", 223.352, 201.213], ["M9", 227.352, 194.547], ["M9", 227.352, 197.880], ["M9", 227.352, 201.213],
-    ["M9", 279.352, 194.547], ["M9", 279.352, 197.880], ["M9", 279.352, 201.213], ["M9", 283.352, 194.547], ["M9", 283.352, 197.880], ["M9", 283.352, 201.213], ["M9", 287.352, 194.547], ["M9", 287.352, 197.880], ["M9", 287.352, 201.213],
-    ["M9", 339.352, 194.547], ["M9", 339.352, 197.880], ["M9", 339.352, 201.213], ["M9", 343.352, 194.547], ["M9", 343.352, 197.880], ["M9", 343.352, 201.213], ["M9", 347.352, 194.547], ["M9", 347.352, 197.880], ["M9", 347.352, 201.213],
-    ["M9", 399.352, 194.547], ["M9", 399.352, 197.880], ["M9", 399.352, 201.213], ["M9", 403.352, 194.547], ["M9", 403.352, 197.880], ["M9", 403.352, 201.213], ["M9", 407.352, 194.547], ["M9", 407.352, 197.880], ["M9", 407.352, 201.213],
+    ["M9", 43.256, 16.167], ["M9", 43.256, 19.500], ["M9", 43.256, 22.833], ["M9", 47.256, 16.167], ["M9", 47.256, 19.500], ["M9", 47.256, 22.833], ["M9", 51.256, 16.167], ["M9", 51.256, 19.500], ["M9", 51.256, 22.833],
+    ["M9", 103.256, 16.167], ["M9", 103.256, 19.500], ["M9", 103.256, 22.833], ["M9", 107.256, 16.167], ["M9", 107.256, 19.500], ["M9", 107.256, 22.833], ["M9", 111.256, 16.167], ["M9", 111.256, 19.500], ["M9", 111.256, 22.833],
+    ["M9", 163.256, 16.167], ["M9", 163.256, 19.500], ["M9", 163.256, 22.833], ["M9", 167.256, 16.167], ["M9", 167.256, 19.500], ["M9", 167.256, 22.833], ["M9", 171.256, 16.167], ["M9", 171.256, 19.500], ["M9", 171.256, 22.833],
+    ["M9", 223.256, 16.167], ["M9", 223.256, 19.500], ["M9", 223.256, 22.833], ["M9", 227.256, 16.167], ["M9", 227.256, 19.500], ["M9", 227.256, 22.833], ["M9", 231.256, 16.167], ["M9", 231.256, 19.500], ["M9", 231.256, 22.833],
+    ["M9", 283.256, 16.167], ["M9", 283.256, 19.500], ["M9", 283.256, 22.833], ["M9", 287.256, 16.167], ["M9", 287.256, 19.500], ["M9", 287.256, 22.833], ["M9", 291.256, 16.167], ["M9", 291.256, 19.500], ["M9", 291.256, 22.833],
+    ["M9", 343.256, 16.167], ["M9", 343.256, 19.500], ["M9", 343.256, 22.833], ["M9", 347.256, 16.167], ["M9", 347.256, 19.500], ["M9", 347.256, 22.833], ["M9", 351.256, 16.167], ["M9", 351.256, 19.500], ["M9", 351.256, 22.833],
+    ["M9", 403.256, 16.167], ["M9", 403.256, 19.500], ["M9", 403.256, 22.833], ["M9", 407.256, 16.167], ["M9", 407.256, 19.500], ["M9", 407.256, 22.833], ["M9", 411.256, 16.167], ["M9", 411.256, 19.500], ["M9", 411.256, 22.833],
+    ["M9", 43.256, 46.167], ["M9", 43.256, 49.500], ["M9", 43.256, 52.833], ["M9", 47.256, 46.167], ["M9", 47.256, 49.500], ["M9", 47.256, 52.833], ["M9", 51.256, 46.167], ["M9", 51.256, 49.500], ["M9", 51.256, 52.833],
+    ["M9", 103.256, 46.167], ["M9", 103.256, 49.500], ["M9", 103.256, 52.833], ["M9", 107.256, 46.167], ["M9", 107.256, 49.500], ["M9", 107.256, 52.833], ["M9", 111.256, 46.167], ["M9", 111.256, 49.500], ["M9", 111.256, 52.833],
+    ["M9", 163.256, 46.167], ["M9", 163.256, 49.500], ["M9", 163.256, 52.833], ["M9", 167.256, 46.167], ["M9", 167.256, 49.500], ["M9", 167.256, 52.833], ["M9", 171.256, 46.167], ["M9", 171.256, 49.500], ["M9", 171.256, 52.833],
+    ["M9", 223.256, 46.167], ["M9", 223.256, 49.500], ["M9", 223.256, 52.833], ["M9", 227.256, 46.167], ["M9", 227.256, 49.500], ["M9", 227.256, 52.833], ["M9", 231.256, 46.167], ["M9", 231.256, 49.500], ["M9", 231.256, 52.833],
+    ["M9", 283.256, 46.167], ["M9", 283.256, 49.500], ["M9", 283.256, 52.833], ["M9", 287.256, 46.167], ["M9", 287.256, 49.500], ["M9", 287.256, 52.833], ["M9", 291.256, 46.167], ["M9", 291.256, 49.500], ["M9", 291.256, 52.833],
+    ["M9", 343.256, 46.167], ["M9", 343.256, 49.500], ["M9", 343.256, 52.833], ["M9", 347.256, 46.167], ["M9", 347.256, 49.500], ["M9", 347.256, 52.833], ["M9", 351.256, 46.167], ["M9", 351.256, 49.500], ["M9", 351.256, 52.833],
+    ["M9", 403.256, 46.167], ["M9", 403.256, 49.500], ["M9", 403.256, 52.833], ["M9", 407.256, 46.167], ["M9", 407.256, 49.500], ["M9", 407.256, 52.833], ["M9", 411.256, 46.167], ["M9", 411.256, 49.500], ["M9", 411.256, 52.833],
+    ["M9", 43.256, 76.167], ["M9", 43.256, 79.500], ["M9", 43.256, 82.833], ["M9", 47.256, 76.167], ["M9", 47.256, 79.500], ["M9", 47.256, 82.833], ["M9", 51.256, 76.167], ["M9", 51.256, 79.500], ["M9", 51.256, 82.833],
+    ["M9", 103.256, 76.167], ["M9", 103.256, 79.500], ["M9", 103.256, 82.833], ["M9", 107.256, 76.167], ["M9", 107.256, 79.500], ["M9", 107.256, 82.833], ["M9", 111.256, 76.167], ["M9", 111.256, 79.500], ["M9", 111.256, 82.833],
+    ["M9", 163.256, 76.167], ["M9", 163.256, 79.500], ["M9", 163.256, 82.833], ["M9", 167.256, 76.167], ["M9", 167.256, 79.500], ["M9", 167.256, 82.833], ["M9", 171.256, 76.167], ["M9", 171.256, 79.500], ["M9", 171.256, 82.833],
+    ["M9", 223.256, 76.167], ["M9", 223.256, 79.500], ["M9", 223.256, 82.833], ["M9", 227.256, 76.167], ["M9", 227.256, 79.500], ["M9", 227.256, 82.833], ["M9", 231.256, 76.167], ["M9", 231.256, 79.500], ["M9", 231.256, 82.833],
+    ["M9", 283.256, 76.167], ["M9", 283.256, 79.500], ["M9", 283.256, 82.833], ["M9", 287.256, 76.167], ["M9", 287.256, 79.500], ["M9", 287.256, 82.833], ["M9", 291.256, 76.167], ["M9", 291.256, 79.500], ["M9", 291.256, 82.833],
+    ["M9", 343.256, 76.167], ["M9", 343.256, 79.500], ["M9", 343.256, 82.833], ["M9", 347.256, 76.167], ["M9", 347.256, 79.500], ["M9", 347.256, 82.833], ["M9", 351.256, 76.167], ["M9", 351.256, 79.500], ["M9", 351.256, 82.833],
+    ["M9", 403.256, 76.167], ["M9", 403.256, 79.500], ["M9", 403.256, 82.833], ["M9", 407.256, 76.167], ["M9", 407.256, 79.500], ["M9", 407.256, 82.833], ["M9", 411.256, 76.167], ["M9", 411.256, 79.500], ["M9", 411.256, 82.833],
+    ["M9", 43.256, 106.167], ["M9", 43.256, 109.500], ["M9", 43.256, 112.833], ["M9", 47.256, 106.167], ["M9", 47.256, 109.500], ["M9", 47.256, 112.833], ["M9", 51.256, 106.167], ["M9", 51.256, 109.500], ["M9", 51.256, 112.833],
+    ["M9", 103.256, 106.167], ["M9", 103.256, 109.500], ["M9", 103.256, 112.833], ["M9", 107.256, 106.167], ["M9", 107.256, 109.500], ["M9", 107.256, 112.833], ["M9", 111.256, 106.167], ["M9", 111.256, 109.500], ["M9", 111.256, 112.833],
+    ["M9", 283.256, 106.167], ["M9", 283.256, 109.500], ["M9", 283.256, 112.833], ["M9", 287.256, 106.167], ["M9", 287.256, 109.500], ["M9", 287.256, 112.833], ["M9", 291.256, 106.167], ["M9", 291.256, 109.500], ["M9", 291.256, 112.833],
+    ["M9", 343.256, 106.167], ["M9", 343.256, 109.500], ["M9", 343.256, 112.833], ["M9", 347.256, 106.167], ["M9", 347.256, 109.500], ["M9", 347.256, 112.833], ["M9", 351.256, 106.167], ["M9", 351.256, 109.500], ["M9", 351.256, 112.833],
+    ["M9", 403.256, 106.167], ["M9", 403.256, 109.500], ["M9", 403.256, 112.833], ["M9", 407.256, 106.167], ["M9", 407.256, 109.500], ["M9", 407.256, 112.833], ["M9", 411.256, 106.167], ["M9", 411.256, 109.500], ["M9", 411.256, 112.833],
+    ["M9", 43.256, 136.167], ["M9", 43.256, 139.500], ["M9", 43.256, 142.833], ["M9", 47.256, 136.167], ["M9", 47.256, 139.500], ["M9", 47.256, 142.833], ["M9", 51.256, 136.167], ["M9", 51.256, 139.500], ["M9", 51.256, 142.833],
+    ["M9", 103.256, 136.167], ["M9", 103.256, 139.500], ["M9", 103.256, 142.833], ["M9", 107.256, 136.167], ["M9", 107.256, 139.500], ["M9", 107.256, 142.833], ["M9", 111.256, 136.167], ["M9", 111.256, 139.500], ["M9", 111.256, 142.833],
+    ["M9", 163.256, 136.167], ["M9", 163.256, 139.500], ["M9", 163.256, 142.833], ["M9", 167.256, 136.167], ["M9", 167.256, 139.500], ["M9", 167.256, 142.833], ["M9", 171.256, 136.167], ["M9", 171.256, 139.500], ["M9", 171.256, 142.833],
+    ["M9", 223.256, 136.167], ["M9", 223.256, 139.500], ["M9", 223.256, 142.833], ["M9", 227.256, 136.167], ["M9", 227.256, 139.500], ["M9", 227.256, 142.833], ["M9", 231.256, 136.167], ["M9", 231.256, 139.500], ["M9", 231.256, 142.833],
+    ["M9", 283.256, 136.167], ["M9", 283.256, 139.500], ["M9", 283.256, 142.833], ["M9", 287.256, 136.167], ["M9", 287.256, 139.500], ["M9", 287.256, 142.833], ["M9", 291.256, 136.167], ["M9", 291.256, 139.500], ["M9", 291.256, 142.833],
+    ["M9", 343.256, 136.167], ["M9", 343.256, 139.500], ["M9", 343.256, 142.833], ["M9", 347.256, 136.167], ["M9", 347.256, 139.500], ["M9", 347.256, 142.833], ["M9", 351.256, 136.167], ["M9", 351.256, 139.500], ["M9", 351.256, 142.833],
+    ["M9", 403.256, 136.167], ["M9", 403.256, 139.500], ["M9", 403.256, 142.833], ["M9", 407.256, 136.167], ["M9", 407.256, 139.500], ["M9", 407.256, 142.833], ["M9", 411.256, 136.167], ["M9", 411.256, 139.500], ["M9", 411.256, 142.833],
+    ["M9", 43.256, 166.167], ["M9", 43.256, 169.500], ["M9", 43.256, 172.833], ["M9", 47.256, 166.167], ["M9", 47.256, 169.500], ["M9", 47.256, 172.833], ["M9", 51.256, 166.167], ["M9", 51.256, 169.500], ["M9", 51.256, 172.833],
+    ["M9", 103.256, 166.167], ["M9", 103.256, 169.500], ["M9", 103.256, 172.833], ["M9", 107.256, 166.167], ["M9", 107.256, 169.500], ["M9", 107.256, 172.833], ["M9", 111.256, 166.167], ["M9", 111.256, 169.500], ["M9", 111.256, 172.833],
+    ["M9", 163.256, 166.167], ["M9", 163.256, 169.500], ["M9", 163.256, 172.833], ["M9", 167.256, 166.167], ["M9", 167.256, 169.500], ["M9", 167.256, 172.833], ["M9", 171.256, 166.167], ["M9", 171.256, 169.500], ["M9", 171.256, 172.833],
+    ["M9", 223.256, 166.167], ["M9", 223.256, 169.500], ["M9", 223.256, 172.833], ["M9", 227.256, 166.167], ["M9", 227.256, 169.500], ["M9", 227.256, 172.833], ["M9", 231.256, 166.167], ["M9", 231.256, 169.500], ["M9", 231.256, 172.833],
+    ["M9", 283.256, 166.167], ["M9", 283.256, 169.500], ["M9", 283.256, 172.833], ["M9", 287.256, 166.167], ["M9", 287.256, 169.500], ["M9", 287.256, 172.833], ["M9", 291.256, 166.167], ["M9", 291.256, 169.500], ["M9", 291.256, 172.833],
+    ["M9", 343.256, 166.167], ["M9", 343.256, 169.500], ["M9", 343.256, 172.833], ["M9", 347.256, 166.167], ["M9", 347.256, 169.500], ["M9", 347.256, 172.833], ["M9", 351.256, 166.167], ["M9", 351.256, 169.500], ["M9", 351.256, 172.833],
+    ["M9", 403.256, 166.167], ["M9", 403.256, 169.500], ["M9", 403.256, 172.833], ["M9", 407.256, 166.167], ["M9", 407.256, 169.500], ["M9", 407.256, 172.833], ["M9", 411.256, 166.167], ["M9", 411.256, 169.500], ["M9", 411.256, 172.833],
+    ["M9", 43.256, 196.167], ["M9", 43.256, 199.500], ["M9", 43.256, 202.833], ["M9", 47.256, 196.167], ["M9", 47.256, 199.500], ["M9", 47.256, 202.833], ["M9", 51.256, 196.167], ["M9", 51.256, 199.500], ["M9", 51.256, 202.833],
+    ["M9", 103.256, 196.167], ["M9", 103.256, 199.500], ["M9", 103.256, 202.833], ["M9", 107.256, 196.167], ["M9", 107.256, 199.500], ["M9", 107.256, 202.833], ["M9", 111.256, 196.167], ["M9", 111.256, 199.500], ["M9", 111.256, 202.833],
+    ["M9", 163.256, 196.167], ["M9", 163.256, 199.500], ["M9", 163.256, 202.833], ["M9", 167.256, 196.167], ["M9", 167.256, 199.500], ["M9", 167.256, 202.833], ["M9", 171.256, 196.167], ["M9", 171.256, 199.500], ["M9", 171.256, 202.833],
+    ["M9", 223.256, 196.167], ["M9", 223.256, 199.500], ["M9", 223.256, 202.833], ["M9", 227.256, 196.167], ["M9", 227.256, 199.500], ["M9", 227.256, 202.833], ["M9", 231.256, 196.167], ["M9", 231.256, 199.500], ["M9", 231.256, 202.833],
+    ["M9", 283.256, 196.167], ["M9", 283.256, 199.500], ["M9", 283.256, 202.833], ["M9", 287.256, 196.167], ["M9", 287.256, 199.500], ["M9", 287.256, 202.833], ["M9", 291.256, 196.167], ["M9", 291.256, 199.500], ["M9", 291.256, 202.833],
+    ["M9", 343.256, 196.167], ["M9", 343.256, 199.500], ["M9", 343.256, 202.833], ["M9", 347.256, 196.167], ["M9", 347.256, 199.500], ["M9", 347.256, 202.833], ["M9", 351.256, 196.167], ["M9", 351.256, 199.500], ["M9", 351.256, 202.833],
+    ["M9", 403.256, 196.167], ["M9", 403.256, 199.500], ["M9", 403.256, 202.833], ["M9", 407.256, 196.167], ["M9", 407.256, 199.500], ["M9", 407.256, 202.833], ["M9", 411.256, 196.167], ["M9", 411.256, 199.500], ["M9", 411.256, 202.833]
 ]
 sources.VDDA = [
-    ["M9", 189.352, 104.547], ["M9", 189.352, 107.880], ["M9", 189.352, 111.213], ["M9", 193.352, 104.547], ["M9", 193.352, 107.880], ["M9", 193.352, 111.213], ["M9", 197.352, 104.547], ["M9", 197.352, 107.880], ["M9", 197.352, 111.213],
-    ["M9", 219.352, 104.547], ["M9", 219.352, 107.880], ["M9", 219.352, 111.213], ["M9", 223.352, 104.547], ["M9", 223.352, 107.880], ["M9", 223.352, 111.213], ["M9", 227.352, 104.547], ["M9", 227.352, 107.880], ["M9", 227.352, 111.213],
+    ["M9", 193.256, 106.167], ["M9", 193.256, 109.500], ["M9", 193.256, 112.833], ["M9", 197.256, 106.167], ["M9", 197.256, 109.500], ["M9", 197.256, 112.833], ["M9", 201.256, 106.167], ["M9", 201.256, 109.500], ["M9", 201.256, 112.833],
+    ["M9", 223.256, 106.167], ["M9", 223.256, 109.500], ["M9", 223.256, 112.833], ["M9", 227.256, 106.167], ["M9", 227.256, 109.500], ["M9", 227.256, 112.833], ["M9", 231.256, 106.167], ["M9", 231.256, 109.500], ["M9", 231.256, 112.833]
 ]
 
 # ----------------------------------------------------------------------------
