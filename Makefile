@@ -275,7 +275,7 @@ clean-sector:
 signoff:
 	$(MAKE) --no-print-directory signoff-sector SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory signoff-checks SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
 
 HANDOFF_DIR := $(BUILD)/handoff
 
@@ -291,17 +291,21 @@ handoff: views-sector views-top $(BUILD)/pvf_top/final.gds
 	cp constraints/pvf_top_func.sdc constraints/pvf_top_shift.sdc views/pvf_pll/* $(HANDOFF_DIR)/pvf_top/
 
 # ----------------------------------------------------------------------------
-# Picture of the placed top for the README
+# Pictures of the routed levels for the README
 # ----------------------------------------------------------------------------
 
-README_PICTURE := doc/pictures/pvf_top_place.png
+README_PICTURE := doc/pictures/pvf_top_final.png
+SECTOR_PICTURE := doc/pictures/pvf_sector_final.png
 
 .PHONY: readme-picture
-readme-picture: $(BUILD)/pvf_top/4_place.def
+readme-picture: $(BUILD)/pvf_top/final.def $(SECTOR_DIR)/8_final.def
 	@mkdir -p $(dir $(README_PICTURE))
 	@DEF=$(abspath $<) IMAGE=$(abspath $(README_PICTURE)) IMAGE_WIDTH=720 DROP_SUPPLY_WIRES=1 \
 	  MACRO_LEFS='$(abspath $(TOP_SECTOR_LEF) $(TOP_PLL_LEF))' \
 	  $(call layout_picture,flow/common/picture.tcl,$(BUILD)/pvf_top/logs/readme_picture.log)
+	@DEF=$(abspath $(SECTOR_DIR)/8_final.def) IMAGE=$(abspath $(SECTOR_PICTURE)) IMAGE_WIDTH=480 \
+	  DROP_SUPPLY_WIRES=1 \
+	  $(call layout_picture,flow/common/picture.tcl,$(SECTOR_DIR)/logs/readme_picture.log)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
