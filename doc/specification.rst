@@ -319,8 +319,8 @@ The partition's clock tree targets an insertion delay of 180 ps at SS,
 130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings
 each partition's ``clk`` pin that much ahead of the spine's own registers,
 so registers on both sides of a boundary see the clock together within the
-port skew that the sign-off allows. The routed partition of run B5 measures
-149, 110 and 90 ps at SS, TT and FF, and its Liberty views carry those
+port skew that the sign-off allows. The routed partition of run B7 measures
+163, 119 and 95 ps at SS, TT and FF, and its Liberty views carry those
 figures, so the top balances against the views rather than the targets.
 
 In shift, the top feeds ``clk_scan`` to both clock pins of a partition

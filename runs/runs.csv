@@ -19,3 +19,9 @@ C4,pvf_top,signoff,pre-7870f4c,416.718x216.0,-166,,,,21,,,,shift setup at ring_i
 C5,pvf_top,signoff,7870f4c,416.718x216.0,+170,0,+1.5,0,0,2690,12.1,18978,setup at SS; hold at FF; IR VDD 1.975% VSS 1.76% VDDA 0.40%
 C6,pvf_top,signoff --only power ir,7870f4c,416.718x216.0,,,,,,,,,power 212.7 mW; IR VDD 1.975% VSS 1.762% VDDA 0.398%; own ir-levels check passes (sums 2.392% and 2.157% of 3%)
 B7,pvf_sector,signoff,0d0971e,96.12x74.52,+138.3,0,+10.8,0,0,2895,54.2,19539,SIGNOFF PASS; outline re-derived from the routed area; scan input arcs in the views; 80 ps shift window for clk_ring
+C7,pvf_top,route,pre-297d48c,424.494x219.24,-230.2,-6991.4,+28.5,0,,2686,12.1,19371,scan joints through the new views' scan arcs timed as clk paths in func; cut in func
+C8,pvf_top,route,pre-297d48c,424.494x219.24,-63.6,-152.9,+6.7,0,,,,19614,shift setup at ring_in behind FF hold padding; FF hold passes later run without wire coupling
+C9,pvf_top,flat timing,pre-1c50ac4,424.494x219.24,-32.9,-191.4,-7.7,,,,,,func setup at a scan joint that -to missed in flat (-through since); shift FF hold in one partition from clk_ring to clk registers; ring tree root delay in the tree step
+C10,pvf_top,flat timing,pre-1c50ac4,424.494x219.24,+131.0,0,-7.0,,,,,,the scan tree balanced the root delay away; delay moved after the scan tree
+C11,pvf_top,signoff,a24f529,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,make signoff from a clean checkout; FAIL on ir (old die's supply sources) and on two stale pending rows
+C12,pvf_top,signoff,6a678d2,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,SIGNOFF PASS at both levels and every own check; make signoff from a clean checkout with --record; 125 min on 8 threads

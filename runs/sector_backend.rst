@@ -59,24 +59,36 @@ target. Of its 3,771 hold cells, 1,896 end on scan inputs (SI) and 1,210 on
 register data inputs, and many keep 30 to 40 ps of slack after routing,
 because the tree stage pads them on placement wires.
 
-B7 (commit 0d0971e) took three changes. The outline grew to 96.12 x 74.52
-um, a core of 6,799 um2, so that the partition stands at 49.7% after
-placement and 54.2% routed. The views are written without the constant on
-``scan_in``, so that they carry the scan input arcs (hold -74 ps to ``clk``
-at FF on ``scan_in[0]``), which the top needs in shift. The shift hold repair
-allows for ``clk_ring`` reaching its pin up to 80 ps after ``clk``, which
-flat timing had shown missing by up to 23 ps on the ring status
-synchronizers (section 5 of the specification); it added 4 cells. The run
-passed whole with 138.3 ps of setup at SS and 10.8 ps of hold at FF, IR drop
-0.86% against 1% and 25.6 mW. The IR drop doubled from B6's 0.42%; the
-check passes, and the cause was not looked into.
+B7 (commit 0d0971e, repeated with the same figures by ``make signoff``
+from a clean checkout at a24f529, and again in run C12 at 6a678d2) took three changes. The outline grew to
+96.12 x 74.52 um, a core of 6,799 um2, so that the partition stands at
+49.7% after placement and 54.2% routed. The views are written without the
+constant on ``scan_in``, so that they carry the scan input arcs (hold
+-74 ps to ``clk`` at FF on ``scan_in[0]``), which the top needs in shift.
+The shift hold repair allows for ``clk_ring`` reaching its pin up to 80 ps
+after ``clk`` (specification, section 5), which flat timing had shown
+missing by up to 23 ps on the ring status synchronizers; the shift pass
+added 61 hold cells. The run passed whole with 138.3 ps of setup at SS and
+10.8 ps of hold at FF, IR drop 0.86% against 1% and 25.6 mW. The IR drop
+doubled from B6's 0.42%. The sign-off's voltage map of the repeat in C12
+puts the worst cells on both rails at the west end of the row segments in
+the 19.5 um channel between the two histogram memories (x 45.0 um, y 32.1
+um), where a BUFx6f memory clock buffer sits, and a second low spot at the
+east end (x 63.7 um), where another one sits. The core grid's M5 strap
+nearest the west end is cut by the memory grid's halo, so the 18 nm M1 and
+M2 rails carry the buffer's current 5.2 um from the next strap (x 50.2 um),
+and the voltage along that stub falls linearly, by about 1 mV a micrometre.
+B6's voltage map was not kept, so the two outlines were not compared there.
+An M5 strap or rail connection at each end of the channel, or a keep-out
+for clock buffers beside the memory halos, would remove the stub; neither
+was tried, since the check passes.
 
 3. Not met or not checked
 =========================
 
 The over-padded hold cells of B6 are still there in B7; a later repair on
-routed wires could take some of them out. The clk tree
-arrives at 149.3, 110.1 and 89.6 ps (SS, TT, FF) against the specification's
-180, 130 and 100 ps, and ``clk_ring`` 10 to 12 ps later than the targets.
-The sign-off's rtl check rests 370 of 12,674 compare points on random
-cycles, and the DRC deck covered 36 of 80 windows.
+routed wires could take some of them out. In B7 the clk tree arrives at
+163, 119 and 95 ps (SS, TT, FF) against the specification's 180, 130 and
+100 ps, and ``clk_ring`` at 188, 137 and 110 ps, 7 to 10 ps later than the
+targets. The sign-off's rtl check rests 369 of 12,674 compare points on
+random cycles, and the DRC deck covered 36 of 80 windows.

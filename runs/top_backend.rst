@@ -1,5 +1,5 @@
 ================================
-Top back end, runs C1 to C5
+Top back end, runs C1 to C12
 ================================
 
 .. ===========================================================================
@@ -25,10 +25,23 @@ C4    sign-off     -166 ps      hold padding of both modes on the ring inputs; r
                    (shift)      unbuffered scan ports (0.604 ns slew); 10 um   three 2 um M9 fingers a bump, workload ring at
                                 M9 pads (M9.W.5, 21 markers); no power figure  20 ns
 C5    sign-off     +170 ps      --                                             --
+C7    route        -230.2 ps    scan joints from a partition's scan_out to its joints cut in functional mode
+                                next scan_in timed as clk paths through the
+                                new views' scan input arcs
+C8    route        -63.6 ps     ring inputs padded for hold at FF beyond need, FF hold passes without wire coupling; the
+                   (shift)      behind an 8 ns budget from the mean arrival    pin budget tried in shift was taken back
+C9    flat timing  -7.7 ps      one partition's clk_ring to clk paths in       a delay at the ring tree's root in the tree
+                   (shift, FF)  shift, where derating on the two trees puts    step (one buffer gave -3.0 ps, three C10)
+                                clk_ring ahead of clk
+C10   flat timing  -7.0 ps      the scan tree balanced the root delay away     the delay added after the scan tree
+                   (shift, FF)  with four buffers ahead of the clk mux
+C11   sign-off     +149.2 ps    supply sources of the old die (ir); pending    sources from the floorplan's bump record;
+                                rows that no longer applied (drc, record)      rows removed
+C12   sign-off     +149.2 ps    --                                             --
 ===== ============ ============ ============================================== =================================================
 
-2. Result
-=========
+2. Runs C1 to C5
+================
 
 C5 was a whole sign-off run that was cut off in its DRC step; every check
 that it finished passed except ``levels`` and ``record``. It timed 170 ps of
@@ -43,8 +56,112 @@ IR drop was 1.975% on VDD (at ``u_sector_0``), 1.76% on VSS and 0.40% on
 VDDA, against 2% for each. Power was 212.7 mW at TT, of which the eight
 partitions take 25.6 mW each. LVS found no open or short in 21,827 nets.
 
-3. Not met or not checked
+3. Runs C7 to C12
+=================
+
+The partition outline grew to 96.12 x 74.52 um (run B7), so the die became
+424.494 x 219.24 um, and the top was built again from its floorplan on the
+new views. Four changes followed from flat timing of C5 and from these runs.
+
+The partition views now carry the scan input arcs, which flat timing of C5
+had shown missing: hold in shift missed by 125 ps at FF and 143 ps at SS on
+the way from the top's ``scan_in`` ports to the partitions' first scan flops,
+a path that the top could not see. With the arcs, the top's functional
+timing took each joint from a partition's ``scan_out`` to its next
+``scan_in`` as a clk path (C7, -230.2 ps, 1,187 ps needed), and the repair of
+the spine's own paths stalled behind it. In functional mode ``scan_en`` holds
+every SI pin deselected, and the partition's equivalence check proves its
+stitched netlist with ``scan_en`` at 0 equal to its RTL, where the scan
+inputs drive nothing. The joints are cut in that mode
+(``set_false_path -through`` the partitions' ``scan_in`` pins, which also
+matches the hierarchical pins of flat timing).
+
+Hold at FF is repaired in two stages of their own, one per mode, with the FF
+views alone loaded. With the tool's default aim, which counts coupling
+between neighbouring wires, they added 607 cells and padded the ring input
+paths by about 70 ps more than the sign-off asks, and the flow then read
+-63.6 ps of shift setup on ``ring_in`` (C8). Without coupling, as the
+sign-off reads wires, they add 263 cells. The pin-based shift budget tried
+in C8 cannot stand in the sign-off's configuration, which lets only the
+locked functional entry time the ring ports at the pins, so shift keeps the
+budget from the mean arrival. The sign-off reads 244 ps of setup there
+(C11), where the flow's estimate, with its margins, reads -48 ps.
+
+In shift both of a partition's clock pins carry ``clk_scan``, through the
+``clk`` tree and the ``clk_ring`` tree. The partition's shift hold repair
+allows ``clk_ring`` to arrive up to 80 ps after ``clk`` (specification,
+section 5), which cleared the ring status synchronizers (-23 ps in C5). The
+other direction missed by 7.7 ps at FF in one partition (C9), from the
+update registers on ``clk_ring`` to the coefficient banks on ``clk``. One
+buffer at the ring tree's root in the tree step took it to -3.0 ps, and three to -7.0 ps,
+because the scan tree, built after it, put four buffers ahead of the clk mux
+and balanced them away (C10). One buffer added after the scan tree
+brings every case of flat timing to a pass. A symmetric window in the
+partition instead would have taken 810 hold buffers and 55.0% utilization
+(tried at 20 ps), against the 55% bound.
+
+Flat timing of the C11 and C12 layouts across both levels, with the extracted
+parasitics of each, is given in the following table.
+
+====== ====== ============ ============
+Mode   Corner Setup WNS    Hold WNS
+====== ====== ============ ============
+func   SS     +134.1 ps    +30.3 ps
+func   FF     +309.0 ps    +11.0 ps
+shift  SS     +225.3 ps    +30.3 ps
+shift  FF     +1153.6 ps   +4.8 ps
+====== ====== ============ ============
+
+C11 is the whole sign-off of the top on these layouts, built by
+``make signoff`` from a clean checkout (commit a24f529). It passed 27
+checks. It failed ``ir``, because the supply sources in the configuration
+were the bumps of the old die, and ``drc`` and ``record`` only on their
+pending rows, which no longer applied: DRC found no judged marker on 190 of
+946 windows. With the sources copied from the floorplan's bump record, IR
+drop is 1.857% on VDD, 1.968% on VSS and 0.398% on VDDA against 2%
+(``--only power,ir``, commit 420541e). C12 is ``make signoff`` with
+``--record`` from a clean checkout at commit 6a678d2, which adds only the
+drawing of the pictures and the own checks' reading of the partition's
+sign-off folder to 420541e. It rebuilt both levels to GDS, and every figure
+that it shares with C11 came out the same. It gave SIGNOFF PASS on the
+partition (27 checks passed, the figures of B7), SIGNOFF PASS on the top
+(29 passed; not applicable: frozen, antenna, rebuilt, faults, record) and a
+pass of every own check; ``runs/reports/pvf_top_signoff.txt`` holds its
+verdict lines and ``runs/signoff.csv`` its recorded figures. The whole
+command took 125 minutes on 8 threads, of which the top's DRC step took 89.
+
+The figures of C11 and C12 are given in the following table, at SS for
+setup and at FF for hold, with TNS 0 in every case.
+
+====================== ============================================
+Figure                 C11 and C12
+====================== ============================================
+Setup, func            +149.2 ps
+Setup, shift           +244.4 ps (``ring_update`` to its register)
+Hold, func and shift   +7.4 ps at FF, +36.7 ps at SS
+Router violations      0
+DRC                    0 judged markers on 190 of 946 windows
+LVS                    pass
+Antenna                not applicable (no rules in the kit)
+IR drop                1.857% VDD, 1.968% VSS, 0.398% VDDA
+Power                  212.6 mW at TT (memories typical only)
+Placed cells           19,360 at the top, 19,539 a partition
+Die                    424.494 x 219.24 um
+====================== ============================================
+
+The flow's constraint check after global placement failed on the two
+forwarded clock ports, which carry generated clocks and have no output
+delay. It now lets such ports through and still fails on other
+unconstrained endpoints (seen with ``ring_out``'s output delay removed:
+``check_setup: 1 unconstrained endpoints, first ring_out``).
+
+4. Not met or not checked
 =========================
 
-Hold is repaired at SS only. The equivalence proof leaves 285 compare
-points to random simulation. VDD has little IR margin.
+Hold at FF is repaired on placement wires and checked after routing only.
+The flat hold margin in shift is 4.8 ps at FF. The flow's own setup
+estimate in shift reads -48 ps on the ring inputs where the sign-off reads
++244 ps, so the flow's reports of that mode are not a guide there. The
+sign-off's rtl check rests 531 of 8,922 compare points of the top on random
+cycles (C12), and the DRC deck sees a fifth of the windows. Mutation leaves
+two survivors at the top, both described in the test plan (section 7).

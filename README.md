@@ -11,36 +11,41 @@ tracks with an association network, and the spine merges the scores onto the
 east edge behind a vertex word. A PLL black box (`pvf_pll`) at the centre of
 the spine multiplies the 40.079 MHz bunch clock by 27.
 
-![Placed top level: eight partitions in mirrored pairs around the spine, PLL at the centre](doc/pictures/pvf_top_place.png)
+![Routed top level: eight partitions in mirrored pairs around the spine, PLL at the centre](doc/pictures/pvf_top_final.png)
 
-The picture shows the placed top of run T1, drawn by `make readme-picture`
-from the placed layout (it is a generated file).
+The picture shows the routed top of run C12 without its supply wires,
+drawn by `make readme-picture` from the routed layout (a generated file,
+as is `doc/pictures/pvf_sector_final.png`, the routed partition).
 
 ## Targets and measured results
 
-The partition `pvf_sector` is signed off: its whole sign-off run gives
-SIGNOFF PASS (run B6). The top `pvf_top` is routed and streamed with the
-eight partitions, and its whole sign-off run is not yet a pass (see State).
+Both levels are signed off at their targets: the whole sign-off run of each
+gives SIGNOFF PASS, the partition in run B7 and the top, with the eight
+partitions, in run C12. Run C12 is `make signoff` from a clean checkout at
+commit 6a678d2: it rebuilt both levels to GDS, passed the partition's
+sign-off again with B7's figures, then the top's sign-off and the project's
+own checks.
 The following table compares the targets with the measured figures, each
 with its run (see `runs/`) and the commit that the figures come from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +132.8 ps, TNS 0 (sign-off) | B6 | 22f1c12 |
-| Hold at SS and FF, partition | 0 ps | +13.2 ps (sign-off) | B6 | 22f1c12 |
-| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +170 ps, TNS 0 (sign-off) | C5 | 7870f4c |
-| Hold at SS and FF, top | 0 ps | +1.5 ps at FF (sign-off) | C5 | 7870f4c |
-| Sustained event rate | 487 clocks per event | 486 | bench `workload` | 22f1c12 |
-| Vertex word latency | 100 clocks | 94 | bench `latency` | 22f1c12 |
-| Last result latency | 370 clocks | 300 | bench `latency` | 22f1c12 |
-| Partition utilization | 52% | 52.2% placed, 56.4% routed (miss) | S5, B6 | 306c42a, 22f1c12 |
-| Channels between partitions | 12 um | 10 um | C5 | 7870f4c |
-| Die aspect ratio | about 2:1 | 416.7 x 216.0 um (1.93:1) | C5 | 7870f4c |
-| SLVT share | 35% | 10.4% partition, 13.6% top | B6, C5 | 22f1c12, 7870f4c |
-| Static IR drop, partition | 1% of the 3% | 0.42% | B6 | 22f1c12 |
-| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.975% VDD, 1.762% VSS, 0.398% VDDA (levels add to 2.392% and 2.157% of 3%) | C6 | 7870f4c |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC see State | B6, C5 | 22f1c12, 7870f4c |
-| Placed cells | about 207,000 | 174,130 (19,394 a partition, 18,978 top) | B6, C5 | 22f1c12, 7870f4c |
+| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +138.3 ps, TNS 0 (sign-off) | B7 | a24f529 |
+| Hold at SS and FF, partition | 0 ps | +10.8 ps at FF (sign-off) | B7 | a24f529 |
+| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +149.2 ps func, +244.4 ps shift, TNS 0 (sign-off) | C12 | 6a678d2 |
+| Hold at SS and FF, top | 0 ps | +7.4 ps at FF (sign-off) | C12 | 6a678d2 |
+| Flat timing, both levels | 0 ps | setup +134.1 ps at SS, hold +4.8 ps at FF (shift) | C12 | 6a678d2 |
+| Sustained event rate | 487 clocks per event | 486 | bench `workload` | a24f529 |
+| Vertex word latency | 100 clocks | 94 | bench `latency` | a24f529 |
+| Last result latency | 370 clocks | 300 | bench `latency` | a24f529 |
+| Partition utilization | 52% | 49.7% placed, 54.2% routed | B7 | a24f529 |
+| Channels between partitions | 12 um | 10 um | C12 | 6a678d2 |
+| Die aspect ratio | about 2:1 | 424.5 x 219.2 um (1.94:1) | C12 | 6a678d2 |
+| SLVT share | 35% | 8.9% partition, 11.8% top | C12 | 6a678d2 |
+| Static IR drop, partition | 1% of the 3% | 0.86% | B7 | a24f529 |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.857% VDD, 1.968% VSS, 0.398% VDDA | C12 | 6a678d2 |
+| DRC, LVS | clean | clean at both levels (no judged DRC marker) | B7, C12 | a24f529, 6a678d2 |
+| Placed cells | about 207,000 | 175,672 (19,539 a partition, 19,360 top) | B7, C12 | a24f529, 6a678d2 |
 
 The cell total lies below the planned 207,000, because a partition needs
 about 14,400 synthesized cells against the 24,000 estimated. The weight
@@ -48,26 +53,25 @@ engine was set to 12 multipliers (the larger of the two sizes) after the
 first synthesis, which is the nearest to the plan that the architecture
 allows without padding. The Ushba-PVF block specification, section 9,
 gives the counts. Power and IR figures rest on the memories' typical-only
-views and are estimates.
+views and are estimates. The DRC deck runs on a sample of windows (36 of
+80 in the partition, 190 of 946 in the top), as the sign-off draws them.
 
 ## State
 
-The RTL is frozen (specification, section 10). Closed: the specification,
-interface and review documents, the reference model, the RTL of both
-levels, the self-checking testbench with full line and branch coverage and
-the mutation bars met on both levels, constraints of both modes, and the
-partition's sign-off (SIGNOFF PASS).
+The RTL is frozen (specification, section 10) and both levels are signed
+off. The project's own checks (`make signoff-checks`: scan shift through
+every chain, four-state reset, flat timing across both levels at SS and FF
+in both modes, PLL keep-out and `VDDA`, IR drop of both levels together,
+floorplan targets and clock trees) pass on the routed levels of run C12.
+`signoff/pending` is empty.
 
-Open, each with its row in `signoff/pending`: the top's last whole run
-(C5) passed every check it finished, but was cut off in its DRC step, so
-the top's clean DRC figure (0 judged markers) comes from the run before,
-on the previous layout with the same grid scripts. The top's `record`
-needs a whole run with `--record`. Its `levels` check passes since the
-partition's passing run (checked with `--only levels`). The project's own checks (`make
-signoff-checks`) miss on the routed partition's utilization (56.4% against
-52%) and on flat timing in shift, where hold misses by 96 ps at SS from the
-scan inputs into the partitions. The top's hold at FF has 1.5 ps of margin,
-because hold is repaired at SS only.
+Known weaknesses, each described in `runs/`: the flat hold margin in shift
+is 4.8 ps at FF; many of the partition's hold cells keep 30 to 40 ps of
+slack after routing, because the tree stage pads them on placement wires;
+the partition's IR drop rose from 0.42% to 0.86% with the new outline, at
+two memory clock buffers on rail stubs that the memory grid's halo leaves
+without a strap; the top's Liberty views relate the main clock's
+arcs to `clk_ref` (see `doc/integration.rst`).
 
 ## Running
 
