@@ -37,3 +37,8 @@ name           = "clk_scan"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# partition outline at RTL freeze, 96.120 x 74.520 um from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7163.0

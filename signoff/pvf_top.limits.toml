@@ -107,3 +107,8 @@ max    = 100
 [[goal]]
 figure = "bench_result_latency_cycles"
 max    = 370
+
+# die outline at RTL freeze, 424.494 x 219.240 um
+[[goal]]
+figure = "die_area_um2"
+max    = 93067.0
