@@ -50,8 +50,6 @@ export FLOW_HOOK_POST_SDC     = $(CURDIR)/tools/pnr_post_sdc.tcl
 export FLOW_HOOK_REPORT_PATHS = $(CURDIR)/tools/pnr_report_paths.tcl
 export FLOW_HOOK_TOP_CTS      = $(CURDIR)/tools/pnr_top_cts.tcl
 
-# The top's hold passes at FF take an aim of their own.
-FLOW_HOOK_POST_SDC_HOLD := $(CURDIR)/tools/pnr_post_sdc_hold.tcl
 
 # $(call layout,script,log)
 define layout
