@@ -260,6 +260,7 @@ include flow/pvf_top/top.mk
 include flow/pvf_top/views.mk
 -include flow/pvf_sector/backend.mk
 -include checks/checks.mk
+include flow/common/hold_cells.mk
 
 .PHONY: clean-sector
 clean-sector:

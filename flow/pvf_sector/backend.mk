@@ -18,9 +18,11 @@ SECTOR_CTS_CLUSTER_DIAMETER ?= 20
 SECTOR_MEMORY_CLOCK_LEVELS  ?= 2
 SECTOR_MEMORY_CLOCK_BUFFER  ?= BUFx6f_ASAP7_75t_L
 
-# Repair after the tree, in ps. The hold margin covers the few ps that flat
-# timing of both levels reads worse than the partition alone.
-SECTOR_SETUP_MARGIN         ?= 10
+# Repair after the tree, in ps, on the sign-off's reading of the tables.
+# The setup margin keeps the partition's slack at SS for the paths that
+# flat timing of both levels reads worse than the partition alone, and the
+# hold margin the few ps that it reads worse in hold.
+SECTOR_SETUP_MARGIN         ?= 40
 SECTOR_HOLD_MARGIN          ?= 5
 SECTOR_HOLD_BUFFER_PERCENT  ?= 25
 
@@ -62,7 +64,7 @@ SECTOR_BACKEND_BASE := flow/common/hooks.tcl $(FLOW_HOOK_POST_SDC) \
 
 $(STAMPS)/sector_cts.sha: $(SECTOR_DIR)/4_place.def FORCE
 	$(call stamp,$< $(SECTOR_FUNC_SDC) $(SECTOR_SHIFT_SDC) $(SECTOR_BACKEND_BASE) flow/pvf_sector/cts.tcl \
-	  flow/pvf_sector/clock_nets.tcl $(wildcard $(FLOW_HOOK_CTS_LIMITS)),$(SECTOR_BACKEND_SETTINGS))
+	  flow/pvf_sector/clock_nets.tcl flow/common/scan_restitch.tcl $(wildcard $(FLOW_HOOK_CTS_LIMITS)),$(SECTOR_BACKEND_SETTINGS))
 
 $(SECTOR_DIR)/5_cts.def: $(STAMPS)/sector_cts.sha
 	@$(backend_env) $(call layout,flow/pvf_sector/cts.tcl,$(SECTOR_DIR)/logs/5_cts.log)

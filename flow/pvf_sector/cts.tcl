@@ -102,6 +102,18 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree. Reordered by the
+# leaf that clocks each flop, shift paths stay inside one leaf but at the
+# joins between leaves, and need no hold cells elsewhere.
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing repair behind the tree
 # ----------------------------------------------------------------------------
 
@@ -116,13 +128,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Hold is repaired on the global routes, not on placement wires, which
+# read early paths shorter than the routes make them and over-pad them.
 repair_timing -setup -setup_margin $::env(SECTOR_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
-    -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
 global_connect
-detailed_placement
-
-repair_shift_hold
 detailed_placement
 check_placement
 

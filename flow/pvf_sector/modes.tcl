@@ -24,10 +24,18 @@ proc read_mode {mode} {
 # registers to clk_ring registers against that, as a source latency on the
 # clk_ring pin that the sign-off's constraints leave out; paths inside one
 # tree keep their common pin and lose nothing.
+# The port budgets of shift count from a register near the mean arrival,
+# which may hang on the ring tree; the window would move it too and pad the
+# port paths by the window. Port paths are repaired first without the
+# window, and then left out of the pass with it.
 proc repair_shift_hold {} {
     read_mode shift
+    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
+        -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     set_clock_latency -source -late $::env(SECTOR_SHIFT_RING_LATE) \
         -clock [get_clocks clk_scan] [get_ports clk_ring]
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
         -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     global_connect

@@ -29,7 +29,7 @@ set_routing_layers -signal $::env(SECTOR_MIN_LAYER)-$::env(SECTOR_MAX_LAYER) \
 if {$step eq "global"} {
 
     # ------------------------------------------------------------------------
-    # Global route and repair on its wires
+    # Global route and repair on its wires; hold is repaired here alone
     # ------------------------------------------------------------------------
 
     global_route -guide_file $::env(STAGE_DIR)/6_1_global_route.guide \

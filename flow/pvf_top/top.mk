@@ -124,7 +124,7 @@ endef
 # ----------------------------------------------------------------------------
 
 TOP_CTS_FILES  := $(TOP_COMMON) $(addprefix flow/pvf_top/,cts.tcl cts_shift.tcl hold_ff.tcl report_modes.tcl \
-                    report_tree.tcl) $(wildcard $(FLOW_HOOK_REPORT_PATHS) $(FLOW_HOOK_TOP_CTS) $(FLOW_HOOK_POST_SDC_HOLD))
+                    report_tree.tcl) $(wildcard $(FLOW_HOOK_REPORT_PATHS) $(FLOW_HOOK_TOP_CTS))
 
 $(STAMPS)/top_cts.sha: $(TOP_DIR)/4_place.def FORCE
 	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CTS_FILES),$(TOP_SETTINGS) $(LAYOUT_DONT_USE))
@@ -132,9 +132,9 @@ $(STAMPS)/top_cts.sha: $(TOP_DIR)/4_place.def FORCE
 $(TOP_DIR)/5_cts.def: $(STAMPS)/top_cts.sha
 	@$(top_env) $(call layout,flow/pvf_top/cts.tcl,$(TOP_DIR)/logs/5_1_cts.log)
 	@$(top_env) $(call layout,flow/pvf_top/cts_shift.tcl,$(TOP_DIR)/logs/5_2_cts_shift.log)
-	@$(call top_corner_env,FF,ff) FLOW_HOOK_POST_SDC=$(FLOW_HOOK_POST_SDC_HOLD) HOLD_MODE=func HOLD_IN=5_2_cts_shift HOLD_OUT=5_3_hold_ff \
+	@$(call top_corner_env,FF,ff) HOLD_MODE=func HOLD_IN=5_2_cts_shift HOLD_OUT=5_3_hold_ff \
 	  $(call layout,flow/pvf_top/hold_ff.tcl,$(TOP_DIR)/logs/5_3_hold_ff_func.log)
-	@$(call top_corner_env,FF,ff) FLOW_HOOK_POST_SDC=$(FLOW_HOOK_POST_SDC_HOLD) HOLD_MODE=shift HOLD_IN=5_3_hold_ff HOLD_OUT=5_cts \
+	@$(call top_corner_env,FF,ff) HOLD_MODE=shift HOLD_IN=5_3_hold_ff HOLD_OUT=5_cts \
 	  $(call layout,flow/pvf_top/hold_ff.tcl,$(TOP_DIR)/logs/5_4_hold_ff_shift.log)
 	@grep -h '^hold at FF' $(TOP_DIR)/logs/5_3_hold_ff_func.log $(TOP_DIR)/logs/5_4_hold_ff_shift.log
 	@grep -h '^forwarded clock' $(TOP_DIR)/logs/5_1_cts.log

@@ -1,0 +1,16 @@
+# ============================================================================
+# hold_cells.mk  hold cells of the routed levels by class
+# ============================================================================
+
+# The routed partition's hold cells at each corner, sorted by the paths
+# that they pad and by whether they are still needed.
+.PHONY: hold-cells-sector
+hold-cells-sector: $(SECTOR_DIR)/8_final.def
+	@for corner in ss ff; do \
+	  $(sector_env) STAGE_DB=$(abspath $(SECTOR_DIR))/8_final.odb \
+	    SPEF=$(abspath $(SECTOR_DIR))/8_final_$$corner.spef \
+	    CORNER_LIBS="$$(case $$corner in ss) echo '$(SS_CELL_LIBS)';; ff) echo '$(FF_CELL_LIBS)';; esac) $(MACRO_LIBS)" \
+	    HOLD_REPORT=$(abspath $(SECTOR_DIR))/reports/hold_cells_$$corner.tsv HOLD_SHIFT_RING_LATE=$(SECTOR_SHIFT_RING_LATE) \
+	    $(call layout,flow/common/hold_cells.tcl,$(SECTOR_DIR)/logs/hold_cells_$$corner.log); \
+	  echo "== $$corner"; grep "^hold cells" $(SECTOR_DIR)/logs/hold_cells_$$corner.log; \
+	done
