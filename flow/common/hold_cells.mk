@@ -14,3 +14,18 @@ hold-cells-sector: $(SECTOR_DIR)/8_final.def
 	    $(call layout,flow/common/hold_cells.tcl,$(SECTOR_DIR)/logs/hold_cells_$$corner.log); \
 	  echo "== $$corner"; grep "^hold cells" $(SECTOR_DIR)/logs/hold_cells_$$corner.log; \
 	done
+
+# The routed top's hold cells at FF and SS, on the final extraction.
+.PHONY: hold-cells-top
+hold-cells-top: $(TOP_DIR)/final.def
+	@for corner in ss ff; do \
+	  CORNER=$$(echo $$corner | tr a-z A-Z); \
+	  $(top_env) STAGE_DB=$(abspath $(TOP_DIR))/final.odb SPEF=$(abspath $(TOP_DIR))/final.spef \
+	    CORNER_LIBS="$$(case $$corner in ss) echo '$(abspath $(call top_cell_libs,SS))';; \
+	      ff) echo '$(abspath $(call top_cell_libs,FF))';; esac) \
+	      $(abspath $(dir $(TOP_SECTOR_LIB)))/pvf_sector_$$corner.lib \
+	      $(abspath $(dir $(TOP_PLL_LIB)))/pvf_pll_$$corner.lib $(MACRO_LIBS)" \
+	    HOLD_REPORT=$(abspath $(TOP_DIR))/reports/hold_cells_$$corner.tsv \
+	    $(call layout,flow/common/hold_cells.tcl,$(TOP_DIR)/logs/hold_cells_$$corner.log); \
+	  echo "== $$corner"; grep "^hold cells" $(TOP_DIR)/logs/hold_cells_$$corner.log; \
+	done
