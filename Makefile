@@ -261,6 +261,7 @@ include flow/pvf_top/views.mk
 -include flow/pvf_sector/backend.mk
 -include checks/checks.mk
 include flow/common/hold_cells.mk
+include flow/common/correlate.mk
 
 .PHONY: clean-sector
 clean-sector:

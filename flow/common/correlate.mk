@@ -1,0 +1,44 @@
+# ============================================================================
+# correlate.mk  the flow's final timing against the sign-off's, both levels
+# ============================================================================
+
+CORRELATE_DIR     := $(BUILD)/correlation
+SECTOR_CORR_RUN   ?= $(BUILD)/signoff/pvf_sector
+TOP_CORR_RUN      ?= $(BUILD)/signoff/pvf_top.full
+CORRELATE_TABLE   ?= runs/flow_signoff_timing.csv
+
+# $(call corr_sdc,level,mode)
+corr_sdc = $(abspath constraints/$(1)_$(2).sdc)
+
+.PHONY: timing-summaries correlate
+timing-summaries: $(SECTOR_DIR)/8_final.def $(TOP_DIR)/final.def
+	@mkdir -p $(CORRELATE_DIR)
+	@for mode in func shift; do for corner in ss ff; do \
+	  CORNER=$$(echo $$corner | tr a-z A-Z); \
+	  $(sector_env) STAGE_DB=$(abspath $(SECTOR_DIR))/8_final.odb \
+	    SPEF=$(abspath $(SECTOR_DIR))/8_final_$$corner.spef \
+	    SUMMARY_SDC=$(abspath constraints)/pvf_sector_$$mode.sdc SUMMARY_MODE=$$mode \
+	    CORNER_LIBS="$$(case $$corner in ss) echo '$(SS_CELL_LIBS)';; ff) echo '$(FF_CELL_LIBS)';; esac) $(MACRO_LIBS)" \
+	    SUMMARY_OUT=$(abspath $(CORRELATE_DIR))/pvf_sector_$${mode}_$$corner.tsv \
+	    $(call layout,flow/common/timing_summary.tcl,$(CORRELATE_DIR)/pvf_sector_$${mode}_$$corner.log); \
+	  $(top_env) STAGE_DB=$(abspath $(TOP_DIR))/final.odb SPEF=$(abspath $(TOP_DIR))/final.spef \
+	    SUMMARY_SDC=$(abspath constraints)/pvf_top_$$mode.sdc SUMMARY_MODE=$$mode \
+	    CORNER_LIBS="$$(case $$corner in ss) echo '$(abspath $(call top_cell_libs,SS))';; \
+	      ff) echo '$(abspath $(call top_cell_libs,FF))';; esac) \
+	      $(abspath $(dir $(TOP_SECTOR_LIB)))/pvf_sector_$$corner.lib \
+	      $(abspath $(dir $(TOP_PLL_LIB)))/pvf_pll_$$corner.lib $(MACRO_LIBS)" \
+	    SUMMARY_OUT=$(abspath $(CORRELATE_DIR))/pvf_top_$${mode}_$$corner.tsv \
+	    $(call layout,flow/common/timing_summary.tcl,$(CORRELATE_DIR)/pvf_top_$${mode}_$$corner.log); \
+	done; done
+
+# The table in runs/ compares them with the whole sign-off runs of both
+# levels.
+correlate: timing-summaries
+	python3 flow/common/correlate.py $(CORRELATE_TABLE) \
+	  pvf_sector=$(CORRELATE_DIR)=$(SECTOR_CORR_RUN) pvf_top=$(CORRELATE_DIR)=$(TOP_CORR_RUN)
+
+# The partition's VDD drop map from its whole sign-off run (generated; the
+# run that made it is named in runs/sector_backend.rst).
+.PHONY: ir-map-sector
+ir-map-sector:
+	python3 flow/common/ir_map.py $(SECTOR_CORR_RUN) VDD 0.7 0.9 0.54 doc/pictures/pvf_sector_ir_vdd.png
