@@ -107,7 +107,8 @@ SECTOR_PLACE_FILES := $(FLOW_BASE) flow/pvf_sector/place.tcl flow/pvf_sector/rep
   $(FLOW_HOOK_REPORT_PATHS)
 # Variables that a recursive make inherits from the environment are left out,
 # so that a stage hashes alike whichever make started it.
-SECTOR_SETTINGS   := $(foreach v,$(sort $(filter SECTOR_%,$(.VARIABLES))),$(if $(filter environment%,$(origin $(v))),,$(v)=$($(v))))
+# The sign-off's own settings (SECTOR_SIGNOFF_*) are no layout input either.
+SECTOR_SETTINGS   := $(foreach v,$(sort $(filter-out SECTOR_SIGNOFF_%,$(filter SECTOR_%,$(.VARIABLES)))),$(if $(filter environment%,$(origin $(v))),,$(v)=$($(v))))
 
 export FLOW_COMMON   = $(CURDIR)/flow/common
 export SECTOR_FLOW   = $(CURDIR)/flow/pvf_sector
