@@ -319,8 +319,8 @@ The partition's clock tree targets an insertion delay of 180 ps at SS,
 130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings
 each partition's ``clk`` pin that much ahead of the spine's own registers,
 so registers on both sides of a boundary see the clock together within the
-port skew that the sign-off allows. The routed partition of run B7 measures
-163, 119 and 95 ps at SS, TT and FF, and its Liberty views carry those
+port skew that the sign-off allows. The routed partition of run B8 measures
+162, 118 and 94 ps at SS, TT and FF, and its Liberty views carry those
 figures, so the top balances against the views rather than the targets.
 
 In shift, the top feeds ``clk_scan`` to both clock pins of a partition
@@ -449,8 +449,11 @@ Die         424.494 x 219.24 93,066.1 um2  four partitions, three 10 um channels
                                            a 59.94 um spine and 5 um edges
 =========== ================ ============= ========================================
 
-Hold and tree repair add about 300 um2 of cells after placement, most of it
-hold buffers on scan paths and register inputs. The core of 6,799 um2 holds
-the partition at 49.7% after placement and 54.2% after routing (run B7),
+Hold and tree repair added about 300 um2 of cells after placement in run
+B7, most of it hold buffers on scan paths and register inputs. With the scan
+chains reordered by clock leaf after the tree and hold repaired on the
+global routes at the sign-off's reading of the tables, run B8 has 435
+hold cells against 3,730 and 2,648 um2 of cells against 2,895. The core of 6,799 um2 holds
+the partition at 49.6% after placement and 50.5% after routing (run B8),
 both within 3 points of the target. The first outline, 94.176 x 72.90 um,
 was sized at placement and reached 56.4% routed (run B6).

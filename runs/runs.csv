@@ -25,3 +25,5 @@ C9,pvf_top,flat timing,pre-1c50ac4,424.494x219.24,-32.9,-191.4,-7.7,,,,,,func se
 C10,pvf_top,flat timing,pre-1c50ac4,424.494x219.24,+131.0,0,-7.0,,,,,,the scan tree balanced the root delay away; delay moved after the scan tree
 C11,pvf_top,signoff,a24f529,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,make signoff from a clean checkout; FAIL on ir (old die's supply sources) and on two stale pending rows
 C12,pvf_top,signoff,6a678d2,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,SIGNOFF PASS at both levels and every own check; make signoff from a clean checkout with --record; 125 min on 8 threads
+B8,pvf_sector,signoff,13a6b6f,96.12x74.52,+65.9,0,+8.8,0,0,2648,50.5,16001,SIGNOFF PASS; timing aim off; hold on global routes; chains by leaf; M5 straps at the channel ends; IR 0.417% VDD 0.40% VSS; 435 hold cells; DRC seeds 11 and 23 pass
+C13,pvf_top,signoff,13a6b6f,424.494x219.24,+39.3,0,+4.9,0,0,2667,,19073,SIGNOFF PASS; timing aim off; 826 hold cells; IR 1.855% VDD 1.966% VSS 0.398% VDDA; 212.3 mW; own checks pass; top DRC seeds stopped unfinished

@@ -1,5 +1,5 @@
 =========================================
-Partition back end, runs B1 to B7
+Partition back end, runs B1 to B8
 =========================================
 
 .. ===========================================================================
@@ -23,6 +23,7 @@ B4    sign-off --only   +132.8 ps +10.9 ps  0         0     --                IR
 B5    whole sign-off    +132.8 ps +13.2 ps  0         0     19,394 / 56.4%    OPEN on the record only
 B6    whole sign-off    +132.8 ps +13.2 ps  0         0     19,394 / 56.4%    PASS
 B7    whole sign-off    +138.3 ps +10.8 ps  0         0     19,539 / 54.2%    PASS, new outline 96.12 x 74.52 um
+B8    whole sign-off    +65.9 ps  +8.8 ps   0         0     16,001 / 50.5%    PASS, hold on global routes, IR 0.42%
 ===== ================= ========= ========= ========= ===== ================= ==========================================
 
 2. Cause and fix
@@ -83,12 +84,64 @@ An M5 strap or rail connection at each end of the channel, or a keep-out
 for clock buffers beside the memory halos, would remove the stub; neither
 was tried, since the check passes.
 
+B8 (``make signoff-sector`` with ``--record`` in the working build, on the
+layouts of commit 13a6b6f) took four changes, each at a cause that
+the routed partition of C12 showed:
+
+- The flow's timing aim. The placement tool's default aim read the routed
+  partition 102 ps worse in setup at SS and up to 30 ps worse in hold at FF
+  than the sign-off (``runs/flow_signoff_timing_c12.csv``,
+  ``runs/correlation.rst``), so its repairs sized setup paths and padded
+  hold paths that the sign-off passes. Every stage now reads the tables
+  and wires plainly, as the sign-off's timer does.
+- Hold on global routes. The tree stage repairs setup alone, with a 40 ps
+  margin; hold is repaired once on the global routes, the shift pass first
+  without the ring window for the port paths and then with it for the
+  rest. The window had moved the port budgets' reference register when it
+  hung on the ring tree and padded the outputs by the window (score_data
+  paths with three delay cells, 17.6 ps of setup left at SS in a trial).
+- Scan chains by leaf. After the tree the chains are reordered by the leaf
+  that clocks each flop (``flow/common/scan_restitch.tcl``): leaf
+  crossings in the chains fell from 2,487 to 257.
+- M5 straps at the channel ends. The core M5 pitch is now the largest up
+  to 5.4 um that puts a strap pair at each end of the histogram channel
+  (4.734 um, pairs at x 45.08 and 64.01 um), so no rail stub is left beside
+  the memory clock buffers.
+
+B8 passed whole: setup +65.9 ps at SS (func), hold +8.8 ps at FF, 435 hold
+cells against 3,730 (``runs/hold_cells.rst``), 16,001 placed cells against
+19,539, 50.5% routed utilization against 54.2% (49.6% placed), 25.5 mW
+(25.6 mW in B7), IR drop 0.417% on ``VDD`` and 0.40% on ``VSS`` against
+0.856% and 0.790%. The setup slack is lower than B7's because the flow no
+longer sizes for the aim's extra 100 ps; 65.9 ps is what a 40 ps margin
+after the tree gives once routed.
+
+The VDD drop maps of the two runs, drawn by ``flow/common/ir_map.py`` from
+the sign-off's voltage files at 0.54 um tiles (white no drop, red 0.9% and
+more), are ``doc/pictures/pvf_sector_ir_vdd_c12.png`` (the partition of
+C12, as B7: the red row stub at the west end of the channel, x 45 um, y 32
+um) and ``doc/pictures/pvf_sector_ir_vdd.png`` (B8: the worst node is a
+register at x 38.6 um, y 20.4 um, 0.417%, in the spread of the logic).
+The second is rebuilt by ``make ir-map-sector`` from the partition's
+sign-off run; the first was drawn from C12's run folder, which the
+repository does not rebuild.
+
+DRC beyond the sampled windows: the drc check ran on B8's layout with seeds
+11 and 23 (``signoff run signoff/pvf_sector.toml --only drc --seed N``,
+each with its own ``--out``), 36 of 80 windows each: both passed with no
+judged marker (14,202 and 14,530 markers in rules that stock blocks break
+too, which the sign-off does not judge). The whole run's own draw passed
+as well.
+
 3. Not met or not checked
 =========================
 
-The over-padded hold cells of B6 are still there in B7; a later repair on
-routed wires could take some of them out. In B7 the clk tree arrives at
+The hold cells of B8 are still padded more than the extracted routes need
+at FF: a per-chain estimate (``make hold-cells-sector``) finds 334 of the
+435 removable with 10 ps kept; an ECO that takes them out on the routed
+database was not written. In B7 the clk tree arrives at
 163, 119 and 95 ps (SS, TT, FF) against the specification's 180, 130 and
 100 ps, and ``clk_ring`` at 188, 137 and 110 ps, 7 to 10 ps later than the
 targets. The sign-off's rtl check rests 369 of 12,674 compare points on
-random cycles, and the DRC deck covered 36 of 80 windows.
+random cycles (369 again in B8), and the DRC deck covers 36 of 80 windows
+a draw (three draws in B8).

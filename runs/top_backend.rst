@@ -1,5 +1,5 @@
 ================================
-Top back end, runs C1 to C12
+Top back end, runs C1 to C13
 ================================
 
 .. ===========================================================================
@@ -38,6 +38,7 @@ C10   flat timing  -7.0 ps      the scan tree balanced the root delay away     t
 C11   sign-off     +149.2 ps    supply sources of the old die (ir); pending    sources from the floorplan's bump record;
                                 rows that no longer applied (drc, record)      rows removed
 C12   sign-off     +149.2 ps    --                                             --
+C13   sign-off     +39.3 ps     --                                             --
 ===== ============ ============ ============================================== =================================================
 
 2. Runs C1 to C5
@@ -155,13 +156,86 @@ delay. It now lets such ports through and still fails on other
 unconstrained endpoints (seen with ``ring_out``'s output delay removed:
 ``check_setup: 1 unconstrained endpoints, first ring_out``).
 
-4. Not met or not checked
+4. Run C13
+==========
+
+C13 is the whole sign-off of the top (``make signoff-top`` with
+``--record``, in the working build) on the partition of run B8, after the
+flow's timing aim was turned off at every stage of both levels
+(``runs/correlation.rst``). The top's own scripts did not change.
+
+It passed whole: SIGNOFF PASS, 29 checks passed, the die-area goal among
+them. The figures are given in the following table, at SS for setup and at
+FF for hold, with TNS 0 in every case.
+
+====================== ============================================
+Figure                 C13
+====================== ============================================
+Setup, func            +39.3 ps
+Setup, shift           +809.6 ps
+Hold, func and shift   +4.9 ps at FF, +26.7 ps at SS
+Router violations      0
+DRC                    0 judged markers on 190 of 946 windows
+LVS                    pass
+Antenna                not applicable (no rules in the kit)
+IR drop                1.855% VDD, 1.966% VSS, 0.398% VDDA
+Power                  212.3 mW at TT (memories typical only)
+Placed cells           19,073 at the top, 16,001 a partition
+Die                    424.494 x 219.24 um
+====================== ============================================
+
+The project's own checks (``make signoff-checks``) pass on B8 and C13:
+scan shift and four-state reset at both levels, flat timing (setup +32.2 ps
+at SS in ``func``, +809.8 ps in shift; hold +9.4 ps at FF and +24.9 ps at SS
+in both modes), PLL keep-out, IR of both levels summed (2.272% ``VDD``,
+2.361% ``VSS`` of 3%), floorplan targets (SLVT 7.1% partition, 6.2% top)
+and clock trees.
+
+Setup fell from 149.2 to 39.3 ps at SS because the flow no longer sizes
+for the aim's extra 100 ps; the flow now reads 32.2 ps there, 7 ps under
+the sign-off. The top has 826 hold cells against 1,517 and 19,073 placed
+cells against 19,360 (``runs/hold_cells.rst``).
+
+Worst ten hold paths. The top's own worst hold at FF (+4.9 ps) is a scan
+shift path in the spine, ``u_track_router.east_data[21]`` to
+``east_data[47]`` (SI), between two leaves that part below the tree's
+second level; the next nine (+13.0 to +18.0 ps) are data and shift paths in
+the track router, score merge, histogram sum and ring between registers on
+different leaves. The top's chain is still stitched by location before the
+tree; the partition's reordering by leaf would take such joins out. In flat
+timing of both levels the worst ten hold paths in shift at FF (+9.4 and
++9.7 ps) are the same two paths inside each of the eight partitions
+(``input_mac[0].coefficient[1]`` to ``feature[4]`` and ``pipe_index[7][3]``
+to ``l2_mac[2].result[10]``): paths inside the partition, read as the
+partition alone reads them (+8.8 ps in B8's sign-off), and no path across a
+boundary. The flat margin in shift at FF rose from 4.8 ps (C12) to 9.4 ps.
+
+IR drop. The sign-off's drop analysis draws each partition's current at its
+centre, where it enters the M7 strap above and leaves along the M8 straps
+(2 um, the layer's width limit, one pair every 10 um) to the nearest M9
+bump column of its net. The worst ``VDD`` nodes are the west partitions
+(centre x 53.1 um; ``VDD`` columns at x 17.3 and 77.3 um, 24 um away) and
+the worst ``VSS`` nodes the east ones (centre x 371.4 um; ``VSS`` columns at
+347.3 and 407.3 um); the partitions whose centre lies 8 um from a column of
+the net read 5 mV against 13 to 14 mV. The spine's own cells read at most
+4.5 mV. A second, 1 um M8 pair in each gap was tried: the grid generator
+left it out without a message, and the trial was not pursued. Moving the
+bump columns over the partition centres changes the die's bump record.
+Neither rail reaches 90% of its 2% share at the top (aim 1.8%).
+
+DRC beyond the sampled windows: runs with seeds 11 and 23 on C13's layout
+(``--only drc --seed N``, 3 jobs each, each with its own ``--out``) were
+started beside the whole run and stopped by hand after 15 of their 190
+windows, because the three runs together would have taken about two and a
+half hours; the whole run's own draw was given the machine. They gave no
+verdict, and no other draw of the top's windows has been checked.
+
+5. Not met or not checked
 =========================
 
-Hold at FF is repaired on placement wires and checked after routing only.
-The flat hold margin in shift is 4.8 ps at FF. The flow's own setup
-estimate in shift reads -48 ps on the ring inputs where the sign-off reads
-+244 ps, so the flow's reports of that mode are not a guide there. The
+At the top, hold at FF is still repaired on placement wires and checked
+after routing only, and the chain is not reordered by leaf (C13). The top's
+IR drop stays above 90% of its share (C13). The
 sign-off's rtl check rests 531 of 8,922 compare points of the top on random
 cycles (C12), and the DRC deck sees a fifth of the windows. Mutation leaves
 two survivors at the top, both described in the test plan (section 7).

@@ -1,0 +1,105 @@
+=========================================
+Flow timing against sign-off, C12 and C13
+=========================================
+
+.. ===========================================================================
+.. correlation.rst  where the flow and the sign-off read timing differently
+.. ===========================================================================
+
+1. Method
+=========
+
+``make correlate`` (``flow/common/correlate.mk``) reads each routed level
+with its extracted parasitics, one corner and one mode a session, with the
+flow's timing aim (``flow/common/timing_summary.tcl``), and compares setup
+and hold WNS and TNS and the flow's ten worst endpoints with the sign-off's
+timing facts of the level's whole run (``timing/MODE/CORNER/sta.tsv``).
+``flow/common/correlate.py`` writes the tables, both generated:
+
+- ``runs/flow_signoff_timing_c12.csv``: the layouts of run C12 (commit
+  6a678d2) with the aim that the flow then used, against C12's sign-off
+  runs of both levels;
+- ``runs/flow_signoff_timing.csv``: the layouts of runs B8 and C13 with
+  the flow's present reading, against B8's and C13's sign-off runs.
+
+A positive difference means that the sign-off reads more slack than the
+flow. "Largest endpoint difference" is over the flow's ten worst endpoints
+of that check.
+
+2. Run C12: the cause
+=====================
+
+Every setup difference over 25 ps and the hold differences came from one
+setting: the placement tool's default timing aim (``set_signoff_aim`` with
+no option), which its hook set after the constraints at every stage. The
+aim multiplies late data by a share (1.04 here, because the register
+files' Liberty measures slews between other marks than the cells'), delays
+late edges and hastens early ones by the coupling to neighbouring wires
+(factor 2), counts stacked inputs, and lets port delays grow. The sign-off
+does none of this: read with ``set_signoff_aim -off``, the same routed
+partition gave 140.5 ps of setup at SS and 7.5 ps of hold at FF, against
+the sign-off's 146.3 and 7.4 ps.
+
+The largest differences in C12:
+
+- ``pvf_top`` shift setup at SS: -47.7 ps in the flow against +244.4 ps,
+  +292 ps, on the ring inputs, whose port delays the aim stretched.
+- ``pvf_top`` func setup at SS: +108 ps; ``pvf_sector`` func setup at SS:
+  +102 ps, on multiply-accumulate paths through full adders (the share and
+  the stacked inputs).
+- ``pvf_top`` shift hold at FF: +13.1 ps at the worst endpoint and +96.2 ps
+  at one of the ten worst; ``pvf_sector`` hold at FF +5.5 ps. The aim's
+  early edges came up to 10 ps sooner on a single wire (a -9.9 ps wire
+  delay to a register file pin), which the hold repairs then padded.
+
+The repairs therefore worked on paths that the sign-off passes: setup
+sizing for 100 ps that was not needed, and hold cells on thousands of
+paths (``runs/hold_cells.rst``).
+
+3. Fix
+======
+
+The hook now ends the aim (``set_signoff_aim -off``, in ``tools/``), at
+every stage of both levels, so that the flow's timing, repairs and reports
+read the tables and the wires as the sign-off does. The flow keeps its own
+margins where it needs them: 40 ps of setup after the partition's tree and
+5 ps of hold.
+
+4. Runs B8 and C13
+==================
+
+With the aim off, every WNS of both levels, modes and corners lies within
+19 ps of the sign-off's (``runs/flow_signoff_timing.csv``):
+
+========== ====== ====== ========================= =========================
+Level      Mode   Corner Setup WNS flow / sign-off Hold WNS flow / sign-off
+========== ====== ====== ========================= =========================
+pvf_sector func   SS     61.1 / 65.9               24.9 / 24.9
+pvf_sector func   FF     249.0 / 250.8             9.4 / 8.8
+pvf_sector shift  SS     1161.4 / 1174.2           24.9 / 24.9
+pvf_sector shift  FF     1619.2 / 1625.5           9.4 / 8.8
+pvf_top    func   SS     32.2 / 39.3               35.9 / 26.7
+pvf_top    func   FF     309.0 / 327.4             10.6 / 4.9
+pvf_top    shift  SS     809.4 / 809.6             35.9 / 26.7
+pvf_top    shift  FF     1427.5 / 1428.6           10.6 / 4.9
+========== ====== ====== ========================= =========================
+
+TNS is 0 on both sides everywhere. Three endpoint differences over 25 ps
+remain, all at the top and all on paths with over 300 ps of setup slack:
+
+- ``ring_out`` in shift, +99.3 ps at SS and +51.0 ps at FF. The output
+  budget counts from the register nearest the mean clock arrival, and the
+  two readings pick different registers: the flow's helper picks
+  ``u_clocking.core_rst`` at 500 ps, the sign-off's
+  ``u_track_router.drop_total[3]`` at 611 ps (SS). Both helpers come with
+  the sign-off (``/opt/signoff/sdc.tcl``, one branch for the placement
+  tool, one for the sign-off's timer); why their means differ was not
+  found. The paths keep 1.5 ns or more on both readings.
+- ``scan_lockup_0_0/D`` (the spine's lockup latch) in ``func`` at FF,
+  +40.3 ps: a latch's setup check, which the two timers read differently;
+  not examined further, at 309 ps of slack.
+
+The top's hold at FF reads 5.7 ps better in the flow than in the sign-off
+(10.6 against 4.9 ps); the top's hold passes run with a 5 ps margin on
+placement wires, and the routed result keeps 4.9 ps. That is the one
+difference that works against the sign-off, and it is under 25 ps.
