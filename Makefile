@@ -263,6 +263,7 @@ include flow/pvf_top/views.mk
 -include checks/checks.mk
 include flow/common/hold_cells.mk
 include flow/common/correlate.mk
+include flow/handoff/handoff.mk
 
 .PHONY: clean-sector
 clean-sector:
@@ -279,19 +280,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-sector SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-checks SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
-
-HANDOFF_DIR := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: views-sector views-top $(BUILD)/pvf_top/final.gds
-	@mkdir -p $(HANDOFF_DIR)/pvf_sector $(HANDOFF_DIR)/pvf_top
-	cp $(SECTOR_HANDOFF_VIEWS) constraints/pvf_sector_func.sdc constraints/pvf_sector_shift.sdc \
-	  $(HANDOFF_DIR)/pvf_sector/
-	cp $(BUILD)/pvf_top/final.gds $(HANDOFF_DIR)/pvf_top/pvf_top.gds
-	cp $(BUILD)/pvf_top/final.v $(HANDOFF_DIR)/pvf_top/pvf_top.v
-	cp $(BUILD)/pvf_top/final.spef $(HANDOFF_DIR)/pvf_top/pvf_top.spef
-	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/pvf_top/
-	cp constraints/pvf_top_func.sdc constraints/pvf_top_shift.sdc views/pvf_pll/* $(HANDOFF_DIR)/pvf_top/
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels for the README
