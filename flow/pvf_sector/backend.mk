@@ -200,7 +200,7 @@ SECTOR_SIGNOFF_ONLY ?=
 .PHONY: signoff-sector
 signoff-sector: $(SECTOR_DIR)/8_final.def $(SECTOR_GDS)
 	signoff run signoff/pvf_sector.toml $(if $(SECTOR_SIGNOFF_ONLY),--only $(SECTOR_SIGNOFF_ONLY)) \
-	  -j $(THREADS) --out $(SECTOR_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	  -j $(SIGNOFF_JOBS) --out $(SECTOR_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Picture

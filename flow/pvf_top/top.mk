@@ -206,7 +206,7 @@ SIGNOFF_ARGS    ?=
 .PHONY: signoff-top signoff-top-timing
 signoff-top: $(TOP_DIR)/final.gds
 	@python3 flow/pvf_top/check_sources.py $(TOP_DIR)/power_sources.toml signoff/pvf_top.toml
-	signoff run signoff/pvf_top.toml --out $(SIGNOFF_TOP_OUT) -j 4 $(SIGNOFF_ARGS)
+	signoff run signoff/pvf_top.toml --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Slack and electrical checks alone, between layouts
 signoff-top-timing: $(TOP_DIR)/final.def
