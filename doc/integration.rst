@@ -6,58 +6,389 @@ Ushba-PVF integration notes
 .. integration.rst  notes for chip integration
 .. ===========================================================================
 
-1. Hand-off views
-=================
-
-The block is handed over as the top-level GDS with the eight partition
-instances, the PLL views, the partition's views and the constraints. The
-Makefile builds GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and SDC
-for both levels (``make handoff``, into ``build/handoff``).
-
-The top's LEF abstract closes M1 to M9 over the die, except the opening in
-M8 and M9 above ``clk_ref``. Its Liberty views are written from the
-functional constraints, each corner in a session of its own. They relate
-every arc of the main clock to ``clk_ref``, through the PLL's view, and carry
-neither the multiplication by 27 nor the forwarded clocks as clocks. At the
-chip level, ``clk`` is declared as a clock generated from ``clk_ref`` by 27,
-and ``clk_fwd_west`` and ``clk_fwd_east`` as clocks generated from it on
-those pins. The views carry no shift-mode arcs, since the scan ports are
-held constant in the functional constraints; shift is timed on the block's
-own netlist and parasitics with its shift constraints.
-
-2. Clocks
+1. Design
 =========
 
-The link receiver launches the track words on the rising edge of
-``clk_fwd_west``, and the next correlator stage captures the result stream
-on the rising edge of ``clk_fwd_east``. Both are copies of ``clk`` taken from
-the balanced tree beside the port registers, so the 370 ps input budget and
-the 460 ps output budget hold against them at every corner.
+Ushba-PVF is the primary-vertex finder of the track-trigger correlator chip,
+built in ASAP7 with a main clock of 1.082 GHz. The block ``pvf_top`` holds
+the spine logic, eight instances of the hardened sector partition
+``pvf_sector`` and the clock multiplier ``u_pll`` (cell ``pvf_pll``), a
+black box whose views the project writes from the PLL team's figures.
+Tracks enter on the west edge and results leave on the east edge. The
+configuration ring runs on a clock of its own, and scan shift bypasses the
+PLL.
 
-``clk_ref`` enters as an M7 shape near the PLL. The M8 and M9 supply mesh
-has an opening above it, where the chip's bump connection lands. The PLL's
-lock detector runs on ``clk_ref``, so its views time ``lock`` from
-``clk_ref`` and check the settings against it. Inside the block the lock
-flag is treated as asynchronous and synchronized into the core and ring
-domains. The PLL's lock time is the PLL's own figure; the simulation model
-locks 16 reference periods after its settings last changed.
+Both levels are signed off, the partition in run B8 and the top with its
+eight partitions in run C13. The hand-off views are built from the release
+run, whose figures are given in the README and the release note. Every
+other figure in these notes names the run that made it. Function, clocks
+and resets are specified in the Ushba-PVF block specification, and ports,
+word formats and the ring map in the Ushba-PVF interface and register map.
 
-3. Supplies
-===========
+2. Outline
+==========
 
-``VDD`` and ``VSS`` land on the M9 bump array. ``VDDA`` lands on two
-dedicated M9 bumps above the PLL and reaches its M8 pins on straps of its
-own, which stay apart from ``VDD`` through LVS. The PLL returns to ``VSS``.
+The block is a rectangle of 424.494 x 219.240 um with its origin at the
+lower-left corner (0, 0). All views describe it in R0, and every position in
+these notes is in block coordinates in um. The spine runs west to east
+between y = 79.650 and 139.590 um and holds every signal port and the PLL.
+The instances stand as the following table gives, each origin being the
+lower-left corner of the placed outline (partition 96.120 x 74.520 um, PLL
+40 x 30 um) in the layout of run C13. Sector n + 4 lies below sector n.
 
-4. Configuration
-================
+================================ ========== ============================== ===========
+Instances                        Cell       Origin (um)                    Orientation
+================================ ========== ============================== ===========
+``u_sector_0`` to ``u_sector_3`` pvf_sector x 5.040, 111.168, 217.248 and  R0
+                                            323.376, y 139.590
+``u_sector_4`` to ``u_sector_7`` pvf_sector x as above, y 5.130            MX
+``u_pll``                        pvf_pll    x 192.256, y 94.500            R0
+================================ ========== ============================== ===========
 
-The loader follows the bring-up order of the specification (section 4.2):
-ring reset release, PLL settings with the core reset held, lock, core reset
-release, coefficients, then events. After a core reset the source sends one
-empty event (a lone ``trk_last``) before the first real event, because the
-router discards words up to and including the first ``trk_last``.
+The partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
+only supplies. The PLL has a 5 um placement halo, and routing blockages on
+M1 to M6 cover it and its halo from (187.256, 89.500) to (237.256, 129.500).
+The PLL keep-out check passes on the C13 layout. The top's LEF blocks M1 to
+M9 over the whole die except the opening above ``clk_ref`` (section 4.2), so
+the chip routes nothing across the block.
 
-A coefficient update is taken only when the status shows every unit on the
-previous epoch. An update sent earlier, or while the core is in reset, is
-refused and flagged in the top segment's status.
+The signal ports stand on the west edge (x = 0) and the east edge
+(x = 424.494 um) between y = 81.708 and 137.580 um, on M4 and M6. The west
+edge takes every input but ``clk_ref`` (116) and ``clk_fwd_west``, and the
+east edge the other 102 outputs. Their order along the edge is the pin
+placer's, and the LEF gives each position.
+
+3. Bumps and supplies
+=====================
+
+The supply bumps form a regular M9 array centred on the PLL. The top's
+floorplan (``flow/pvf_top/bumps.tcl``) derives it from the die and the PLL's
+placement with the pitch, pad and margin set in ``flow/pvf_top/config.mk``.
+It writes every bump by name, net and centre to the bump record
+``build/pvf_top/bumps.tcl``, and the feed points of the drop analysis to
+``build/pvf_top/power_sources.toml``, which ``make signoff-top`` holds equal
+to the sources of the top's sign-off configuration. The array of the C13
+layout is given in the following table.
+
+=============== =============================================================
+Item            Value
+=============== =============================================================
+Pitch           30.0 um in x and y
+Columns         14, c = 0 to 13, centre x = 17.256 + 30 c um
+Rows            7, r = 0 to 6, centre y = 19.500 + 30 r um
+Name            ``bump_r_cc`` (``bump_3_06`` is row 3, column 6)
+Pad             10 x 10 um on M9, three fingers of 2 um at x - 4, x and x + 4
+Nets            ``VDD`` in even columns, ``VSS`` in odd columns
+Count           48 ``VDD``, 47 ``VSS``, 2 ``VDDA``, 1 site for ``clk_ref``
+=============== =============================================================
+
+Row 3 passes through the PLL's centre (212.256, 109.500 um), and columns 6
+and 7 stand on either side of it. Three sites of that row differ from the
+column rule, as the following table gives.
+
+============= =========== ========= ========= ===============================
+Site          Net         x (um)    y (um)    Use
+============= =========== ========= ========= ===============================
+``bump_3_05`` ``clk_ref`` 167.256   109.500   chip's ``clk_ref`` connection
+``bump_3_06`` ``VDDA``    197.256   109.500   PLL supply, over the PLL
+``bump_3_07`` ``VDDA``    227.256   109.500   PLL supply, over the PLL
+============= =========== ========= ========= ===============================
+
+The fingers of each ``VDD`` and ``VSS`` pad continue as M9 straps over the
+height of the die, so every M9 strap carries one net. M8 straps in pairs
+join them to the M7 straps, which land on the partitions' M6 supply pins in
+both orientations. ``VDDA`` (0.7 V) runs from its two bumps on M9 straps of
+its own down to the PLL's three M8 bars, and no ``VDD`` metal passes over the
+PLL or its halo above M6. ``VDDA`` stays a separate net through LVS, and the
+PLL returns to ``VSS``, which is joined across the PLL on M7 and M8. The
+supplies are not ports of the netlist, and the layout carries each pad as a
+pin shape of its net.
+
+The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is divided as 1% inside
+a partition and 2% at the top, and ``VDDA`` has 2% at the top (the Ushba-PVF
+block specification, section 7). Run B8 gives 0.417% on ``VDD`` and 0.40% on
+``VSS`` in the partition. Run C13 gives 1.855% on ``VDD``, 1.966% on ``VSS``
+and 0.398% on ``VDDA`` at the top, and 2.272% and 2.361% of 3% for the two
+levels summed.
+
+4. Clocks
+=========
+
+4.1 Clock list
+--------------
+
+The clocks at the block's ports are given in the following table. ``clk``,
+``clk_ring`` and ``clk_scan`` are asynchronous to each other, and every clock
+carries 28 ps of setup and 8 ps of hold uncertainty with 5% OCV.
+
+================ ===== ========== ====== ========================================
+Clock            Dir   Period     Mode   Source and use
+================ ===== ========== ====== ========================================
+``clk_ref``      in    24.951 ns  func   bunch clock, 40.079 MHz, PLL only
+``clk``          --    0.9241 ns  func   ``u_pll/clk_out``, ``clk_ref`` x 27
+``clk_ring``     in    20 ns      func   configuration ring, west edge
+``clk_scan``     in    10 ns      shift  every register, west edge
+``clk_fwd_west`` out   as ``clk`` both   copy of ``clk`` for the link receiver
+``clk_fwd_east`` out   as ``clk`` both   copy of ``clk`` for the next stage
+================ ===== ========== ====== ========================================
+
+Two clock muxes beside the PLL select ``clk_scan`` for both ``clk`` and
+``clk_ring`` while ``test_mode`` is 1, so the PLL is bypassed in shift and
+the forwarded clocks then copy ``clk_scan``.
+
+4.2 Reference clock and PLL
+---------------------------
+
+``clk_ref`` enters as an M7 pin of 0.544 x 1.088 um centred at
+(167.248, 109.500), on the M7 track nearest the ``clk_ref`` site that clears
+the M7 supply straps. The M8 and M9 mesh leaves a 14 x 14 um opening above
+it, from (160.256, 102.500) to (174.256, 116.500), which is the site's 10 um
+pad with 2 um on every side. No supply strap enters the opening. The chip's
+bump connection lands there and must reach the pin with M9 and M8 shapes
+and vias inside the opening. The LEF keeps the opening and blocks M8
+and M9 everywhere else over the die.
+
+The PLL multiplies ``clk_ref`` by ``pll_div`` and takes ``pll_div`` and
+``pll_bw`` from the ring. Their defaults after both resets, 27 and 1, give
+1.082 GHz from the bunch clock. The PLL samples its settings on ``clk_ref``,
+and they change only while the core is held in reset. Its lock detector runs
+on ``clk_ref``, so its views time ``lock`` from ``clk_ref`` and check the
+settings against it. Inside the block the lock flag is synchronized into the
+core and ring domains, and the core reset is held while it is low. The lock
+time is a figure of the PLL team. The simulation model locks 16 reference
+periods after its settings last changed.
+
+4.3 Forwarded clocks
+--------------------
+
+``clk_fwd_west`` and ``clk_fwd_east`` are taken from the balanced ``clk``
+tree beside the track and result port registers. The link receiver launches
+``trk_*`` on the rising edge of ``clk_fwd_west``, and the next stage captures
+``res_*`` on the rising edge of ``clk_fwd_east``. No reset stops them, and
+they run whenever ``clk`` runs. The track and result budgets of section 5 are
+timed both against the mean ``clk`` arrival at the port registers and against
+the forwarded clock at its pin, so they hold for the chip against the
+forwarded clocks. Run C13 passes both in both modes.
+
+5. Port budgets
+===============
+
+The budgets of the top-level ports are given in the following table. "Mean"
+counts from the mean clock arrival at the port registers and "pin" from the
+clock's edge at its own port. Every minimum is 0. The ports are listed in the
+Ushba-PVF interface and register map, section 1.1.
+
+============================================ ==== ================================ ====== ==============================
+Ports                                        Dir  Functional reference             Max    Shift reference and max
+============================================ ==== ================================ ====== ==============================
+``trk_valid``, ``trk_last``, ``trk_data``    in   ``clk`` mean, ``clk_fwd_west``   370 ps ``clk_scan`` mean,
+                                                  pin                                     ``clk_fwd_west`` pin, 370 ps
+``res_*`` (91 outputs)                       out  ``clk`` mean, ``clk_fwd_east``   460 ps ``clk_scan`` mean,
+                                                  pin                                     ``clk_fwd_east`` pin, 460 ps
+``ring_in``, ``ring_shift``, ``ring_update`` in   ``clk_ring`` pin                 8 ns   ``clk_scan`` mean, 8 ns
+``ring_out``                                 out  ``clk_ring`` pin                 8 ns   ``clk_scan`` mean, 8 ns
+``scan_in[8:0]``                             in   held at 0                        --     ``clk_scan`` pin, 3 ns
+``scan_out[8:0]``                            out  ``clk_ring`` mean                3 ns   ``clk_scan`` pin, 3 ns
+============================================ ==== ================================ ====== ==============================
+
+``rst_n`` and ``rst_ring_n`` are asynchronous. The delay from each port to
+the first stage of its synchronizers is held within one period of the
+receiving clock (924 ps on ``clk``, 20 ns on ``clk_ring``, 10 ns in shift),
+and hold is not checked there. ``test_mode`` is static, and ``scan_en`` is
+static within each mode. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving
+every input, 10 fF on every ``res_*`` output and 4 fF on the other outputs.
+
+The partition's port budgets hold in all eight positions, in R0 and MX
+(the Ushba-PVF block specification, section 5).
+
+6. Resets and bring-up
+======================
+
+6.1 Resets
+----------
+
+Both resets are active low, synchronized in every domain that they reach and
+distributed as synchronous resets. Their minimum lengths and effects are
+given in the following table (the Ushba-PVF block specification,
+section 4.2).
+
+============== ======= ========================================== ===============================
+Reset          Minimum Returns to defaults                        After release
+============== ======= ========================================== ===============================
+``rst_n``      100 ns  core, histogram memories (zero sweep)      core runs about 100 clocks
+                                                                  after ``rst_n`` rises
+``rst_ring_n`` 100 ns  ring shift registers, refused flags        ring takes ``ring_shift`` from
+                                                                  the sixth ``clk_ring`` edge
+Both together  100 ns  also the update registers and the PLL      as for each alone
+                       settings
+============== ======= ========================================== ===============================
+
+A counter on ``clk`` stretches every core reset to 96 clocks after the last
+clock in which ``rst_n`` or the lock flag was low, so a short loss of lock
+still completes the zero sweep. Ports ignore every word until the core runs.
+``clk_ring`` must run while ``rst_ring_n`` is low, since its 100 ns cover
+five ring clocks.
+
+6.2 Bring-up order
+------------------
+
+The loader brings the block up in the following order.
+
+#. With ``clk_ref`` and ``clk_ring`` running and ``test_mode`` and
+   ``scan_en`` low, hold ``rst_n`` and ``rst_ring_n`` low together for at
+   least 100 ns. This loads the default PLL settings.
+#. Release ``rst_ring_n`` and keep ``rst_n`` low.
+#. Shift the PLL settings, if other than the defaults, into the top segment
+   and pulse ``ring_update`` while ``rst_n`` is still low. The PLL takes new
+   settings only while the core is in reset.
+#. Wait until the ``pll_lock`` status bit of the top segment is set.
+#. Release ``rst_n``.
+#. Shift the coefficients through the whole ring (5,973 bits) and pulse
+   ``ring_update``.
+#. Send one empty event (a lone ``trk_last``), then events, at most one in
+   each frame of 486 clocks.
+
+The empty event is needed after every core reset, because the router
+discards words up to and including the first ``trk_last`` after the reset
+ends. The ring map and the rules for accepting an update are given in the
+Ushba-PVF interface and register map, sections 3.1 to 3.4. A coefficient
+update is taken only when the status shows every unit on the previous epoch.
+An update sent earlier, or while the core is in reset, is refused and flagged
+in the top segment's status, and so is a PLL settings change while the core
+runs.
+
+6.3 Resets in operation
+-----------------------
+
+A core reset alone drops the events in flight. The result stream stops
+within 16 clocks of the reset's start, an event cut off there ends without
+``res_last``, and coefficients already loaded stay valid. The source then
+continues from step 7. A ring reset alone leaves the update registers, the
+PLL settings and the core as they are. Leaving shift requires both resets,
+after which bring-up starts again from step 1.
+
+7. Hand-off views
+=================
+
+``make handoff`` collects the views under ``build/handoff``. The folders
+``pvf_top`` and ``pvf_sector`` hold the same set for their level, as the
+following table gives, where ``LEVEL`` stands for the level's name. Every
+file comes from the routed layout of the release run.
+
+=========================== ========== ====== =======================================
+File                        Corner     Mode   Contents
+=========================== ========== ====== =======================================
+``LEVEL.gds``               --         --     routed layout
+``LEVEL.lef``               --         --     physical abstract
+``LEVEL_{ss,tt,ff}.lib``    SS, TT, FF func   timing model, one file a corner
+``LEVEL.v``                 --         --     final netlist, scan chains stitched
+``LEVEL_{ss,tt,ff}.spef``   SS, TT, FF --     extracted parasitics, one file a corner
+``LEVEL_func.sdc``          --         func   constraints, resolved from the layout
+``LEVEL_shift.sdc``         --         shift  constraints, resolved from the layout
+=========================== ========== ====== =======================================
+
+The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.7 V and
+25 C, FF at 0.77 V and 0 C. Each Liberty corner is written in a session of
+its own with only that corner's views loaded, from the functional constraints
+without the driving cell, on the level's clock tree and extracted
+parasitics. The kit has one set of extraction rules, so the three SPEF files
+of a level hold the same extraction. The constraint files are written out
+resolved from the layout, with the reference registers of the mean clock
+arrival picked at SS on the extracted layout, so that they stand alone
+without the sign-off's procedures. The top's Liberty views carry no shift
+arcs, because the scan inputs are held at 0 in the functional constraints,
+so shift is timed on the netlist with the shift constraints.
+
+The top's stream has the eight partition layouts merged in, and its
+hierarchy is listed beside it (``hierarchy.txt``). Neither the PLL nor the
+register files have a layout here, so their cells are empty in the streams
+of B8 and C13. In the top's hand-off stream they hold their LEF abstracts
+(outline, pins and labels), and at chip level the PLL team's layout takes
+the place of the PLL's. The partition's own stream leaves the register-file
+cells empty. Both streams use a database unit of 0.25 nm. The partition's
+LEF blocks M1 to M6 over its outline and allows MX. Its Liberty views carry
+the scan input arcs, so the top can time its way to the partitions in shift,
+and they carry the routed tree's insertion delay (162, 118 and 94 ps at SS,
+TT and FF in run B8).
+
+The other parts of the hand-off are given in the following table.
+
+===================================== ========================================================
+Path                                  Contents
+===================================== ========================================================
+``pvf_pll/pvf_pll.lef``               abstract, 40 x 30 um, M7 signal pins on the south edge,
+                                      ``VDDA`` and ``VSS`` bars on M8, M1 to M6 blocked
+``pvf_pll/pvf_pll_ss.lib``            timing at SS, and likewise ``_tt.lib`` and ``_ff.lib``
+``pvf_pll/pvf_pll_model.v``           simulation model
+``pvf_pll/pvf_pll.v``                 netlist stub, ports only
+``budgets/pvf_sector_budgets.csv``    partition port budgets (way, clock, reference, max,
+                                      min, ports) for each mode, and the partition's tree
+                                      arrival targets of 180, 130 and 100 ps at SS, TT and
+                                      FF, generated from the partition's constraints
+``timing/``                           flat timing across both levels with extracted
+                                      parasitics, at SS and FF, in ``func`` and ``shift``,
+                                      setup and hold, with the worst paths
+``ir/``                               static IR drop of each rail at each level, and the
+                                      two levels summed
+``MANIFEST.txt``                      every file with its size and SHA-256, the commit and
+                                      the run
+===================================== ========================================================
+
+8. Estimates
+============
+
+Several figures rest on models that stand in for parts not yet
+characterized. They are given in the following table, and every figure that
+depends on them is an estimate.
+
+================== ================================================ ===============================
+Item               Basis                                            Figures affected
+================== ================================================ ===============================
+Register files     typical-only Liberty, cell delays derated by     timing through the memories,
+                   10% (0.90 early, 1.10 late) at every corner,     power, IR drop
+                   2 mW each for the drop analysis
+PLL views          written from the figures 40 x 30 um, x27,        clock insertion, ``lock`` and
+                   ``VDDA`` 0.7 V and 3 mW, with only the output    settings timing, ``VDDA`` drop
+                   stage delay on ``clk_out``
+Power activity     the testbench's workload run, ring at 20 ns      power, IR drop
+IR sources         the sign-off draws each partition's current at   top IR drop
+                   its centre
+================== ================================================ ===============================
+
+Run C13 gives 212.3 mW at TT for the block. Run B8 gives 25.5 mW for a
+partition, of which 23.8 mW is the memories' typical-only figure.
+
+9. Known weaknesses
+===================
+
+The block meets its targets with the weaknesses given in the following
+table. All but the Liberty views are described in the run records under
+``runs/``.
+
+======= ===================================================== ==========================================
+Run     Weakness                                              Figure
+======= ===================================================== ==========================================
+C13     Top IR drop above 90% of its 2% share, because each   section 3
+        partition's current enters at its centre and the M8
+        straps carry it up to 24 um to a bump column
+C13     Top hold repaired on placement wires, and the top's   +4.9 ps at FF on a spine shift path,
+        chain not reordered by clock leaf                     about 470 of 826 hold cells removable
+B8      Partition hold cells read more slack than their       334 of 435 estimated removable
+        delay on the extracted routes
+C13     ``ring_out`` in shift read from different reference   +99.3 ps at SS and +51.0 ps at FF between
+        registers by the flow and the sign-off                the readings, 1.5 ns of slack or more
+C13     Top Liberty views relate the main clock's arcs to     the views of every layout, C13's included
+        ``clk_ref`` and carry no multiplication by 27
+C13, B8 DRC deck run on a sample of windows, and the top's    190 of 946 windows at the top, 36 of 80
+        further draws stopped unfinished                      in the partition, which also passes with
+                                                              seeds 11 and 23
+C12, B8 Sign-off rtl check rests some compare points on       531 of 8,922 at the top, 369 of 12,674
+        random cycles                                         in the partition
+======= ===================================================== ==========================================
+
+The top's Liberty views carry neither the multiplication by 27 nor the
+forwarded clocks as clocks, so a chip-level timer reads the track and result
+arcs against ``clk_ref``. At the chip level, ``clk_fwd_west`` and
+``clk_fwd_east`` are declared as clocks generated from ``clk_ref`` by 27 on
+those pins, and the block's boundary is timed on its netlist, parasitics and
+resolved constraints, where ``clk`` is generated on ``u_pll/clk_out``.
