@@ -281,6 +281,18 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-checks SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
 
+# The release bars of both levels, after make signoff, in folders of their
+# own. A release compares the figures with runs/signoff.csv and cannot
+# write it, so the record comes from make signoff SIGNOFF_ARGS=--record.
+.PHONY: release release-sector release-top
+release: release-sector release-top
+
+release-sector:
+	signoff run signoff/pvf_sector.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_sector.release
+
+release-top:
+	signoff run signoff/pvf_top.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_top.release
+
 # ----------------------------------------------------------------------------
 # Pictures of the routed levels for the README
 # ----------------------------------------------------------------------------
