@@ -18,9 +18,11 @@ Tracks enter on the west edge and results leave on the east edge. The
 configuration ring runs on a clock of its own, and scan shift bypasses the
 PLL.
 
-Both levels are signed off, the partition in run B8 and the top with its
-eight partitions in run C13. The hand-off views are built from the release
-run, whose figures are given in the README and the release note. Every
+Both levels are signed off in run R1, the release run of release 1.0
+(commit b992e89), which rebuilt the layouts of runs B8 (partition) and C13
+(top) exactly, so figures of those runs hold for the release. The hand-off
+views are built from R1, whose figures are given in the README and the
+release note. Every
 other figure in these notes names the run that made it. Function, clocks
 and resets are specified in the Ushba-PVF block specification, and ports,
 word formats and the ring map in the Ushba-PVF interface and register map.
@@ -379,9 +381,9 @@ C13     ``ring_out`` in shift read from different reference   +99.3 ps at SS and
         registers by the flow and the sign-off                the readings, 1.5 ns of slack or more
 C13     Top Liberty views relate the main clock's arcs to     the views of every layout, C13's included
         ``clk_ref`` and carry no multiplication by 27
-C13, B8 DRC deck run on a sample of windows, and the top's    190 of 946 windows at the top, 36 of 80
-        further draws stopped unfinished                      in the partition, which also passes with
-                                                              seeds 11 and 23
+R1      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
+                                                              in the partition, seeds 11 and 23 as
+                                                              well at each level
 C12, B8 Sign-off rtl check rests some compare points on       531 of 8,922 at the top, 369 of 12,674
         random cycles                                         in the partition
 ======= ===================================================== ==========================================

@@ -27,3 +27,5 @@ C11,pvf_top,signoff,a24f529,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,make si
 C12,pvf_top,signoff,6a678d2,424.494x219.24,+149.2,0,+7.4,0,0,2724,,19360,SIGNOFF PASS at both levels and every own check; make signoff from a clean checkout with --record; 125 min on 8 threads
 B8,pvf_sector,signoff,13a6b6f,96.12x74.52,+65.9,0,+8.8,0,0,2648,50.5,16001,SIGNOFF PASS; timing aim off; hold on global routes; chains by leaf; M5 straps at the channel ends; IR 0.417% VDD 0.40% VSS; 435 hold cells; DRC seeds 11 and 23 pass
 C13,pvf_top,signoff,13a6b6f,424.494x219.24,+39.3,0,+4.9,0,0,2667,,19073,SIGNOFF PASS; timing aim off; 826 hold cells; IR 1.855% VDD 1.966% VSS 0.398% VDDA; 212.3 mW; own checks pass; top DRC seeds stopped unfinished
+R1,pvf_sector,signoff,b992e89,96.12x74.52,+65.9,0,+8.8,0,0,2648,50.5,16001,release run: make signoff --record from a clean checkout; SIGNOFF PASS and release bars PASS; layout equal to B8
+R1,pvf_top,signoff,b992e89,424.494x219.24,+39.3,0,+4.9,0,0,2667,,19073,release run: SIGNOFF PASS and release bars PASS; own checks pass; layout equal to C13; DRC seeds 11 and 23 judged no marker

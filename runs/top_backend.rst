@@ -229,6 +229,9 @@ started beside the whole run and stopped by hand after 15 of their 190
 windows, because the three runs together would have taken about two and a
 half hours; the whole run's own draw was given the machine. They gave no
 verdict, and no other draw of the top's windows has been checked.
+Both draws were then run to the end on the same layout with 4 and 3 jobs
+(seed 11 took 83 minutes, seed 23 108), each with no judged marker; they are given with
+the release run R1, whose layout is C13's (``runs/release.rst``).
 
 5. Not met or not checked
 =========================
@@ -237,5 +240,5 @@ At the top, hold at FF is still repaired on placement wires and checked
 after routing only, and the chain is not reordered by leaf (C13). The top's
 IR drop stays above 90% of its share (C13). The
 sign-off's rtl check rests 531 of 8,922 compare points of the top on random
-cycles (C12), and the DRC deck sees a fifth of the windows. Mutation leaves
+cycles (C12), and each draw of the DRC deck sees a fifth of the windows. Mutation leaves
 two survivors at the top, both described in the test plan (section 7).

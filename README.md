@@ -13,39 +13,40 @@ the spine multiplies the 40.079 MHz bunch clock by 27.
 
 ![Routed top level: eight partitions in mirrored pairs around the spine, PLL at the centre](doc/pictures/pvf_top_final.png)
 
-The picture shows the routed top of run C13 without its supply wires,
+The picture shows the routed top of run C13, whose layout the release run
+R1 rebuilt exactly, without its supply wires,
 drawn by `make readme-picture` from the routed layout (a generated file,
 as is `doc/pictures/pvf_sector_final.png`, the routed partition).
 
 ## Targets and measured results
 
-Both levels are signed off at their targets: the whole sign-off run of each
-gives SIGNOFF PASS, the partition in run B8 and the top, with the eight
-partitions, in run C13, both on the layouts of commit 13a6b6f built in a
-working build (not from a clean checkout; the last `make signoff` from a
-clean checkout is run C12 at commit 6a678d2, on the earlier layouts). The
-project's own checks pass on the layouts of B8 and C13.
-The following table compares the targets with the measured figures, each
-with its run (see `runs/`) and the commit that the figures come from.
+Both levels are signed off at their targets in run R1, the release run of
+release 1.0: `make signoff` from a clean checkout of commit b992e89 gives
+SIGNOFF PASS for the partition and for the top with its eight partitions
+(the die-area goals among the checks), the sign-off's release bars pass at
+both levels, and the project's own checks pass. R1 rebuilt the layouts of
+runs B8 and C13 exactly (`runs/release.rst`). The following table compares
+the targets with the measured figures, each with its run (see `runs/`) and
+the commit that the figures come from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +65.9 ps, TNS 0 (sign-off) | B8 | 13a6b6f |
-| Hold at SS and FF, partition | 0 ps | +8.8 ps at FF (sign-off) | B8 | 13a6b6f |
-| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +39.3 ps func, +809.6 ps shift, TNS 0 (sign-off) | C13 | 13a6b6f |
-| Hold at SS and FF, top | 0 ps | +4.9 ps at FF (sign-off) | C13 | 13a6b6f |
-| Flat timing, both levels | 0 ps | setup +32.2 ps at SS, hold +9.4 ps at FF | C13 | 13a6b6f |
-| Sustained event rate | 487 clocks per event | 486 | bench `workload` | a24f529 |
-| Vertex word latency | 100 clocks | 94 | bench `latency` | a24f529 |
-| Last result latency | 370 clocks | 300 | bench `latency` | a24f529 |
-| Partition utilization | 52% | 49.6% placed, 50.5% routed | B8 | 13a6b6f |
-| Channels between partitions | 12 um | 10 um | C13 | 13a6b6f |
-| Die aspect ratio | about 2:1 | 424.5 x 219.2 um (1.94:1) | C13 | 13a6b6f |
-| SLVT share | 35% | 7.1% partition, 6.2% top | C13 | 13a6b6f |
-| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.40% VSS | B8 | 13a6b6f |
-| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.855% VDD, 1.966% VSS, 0.398% VDDA | C13 | 13a6b6f |
-| DRC, LVS | clean | clean at both levels (no judged DRC marker) | B8, C13 | 13a6b6f |
-| Placed cells | about 207,000 | 147,081 (16,001 a partition, 19,073 top) | B8, C13 | 13a6b6f |
+| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +65.9 ps, TNS 0 (sign-off) | R1 | b992e89 |
+| Hold at SS and FF, partition | 0 ps | +8.8 ps at FF (sign-off) | R1 | b992e89 |
+| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +39.3 ps func, +809.6 ps shift, TNS 0 (sign-off) | R1 | b992e89 |
+| Hold at SS and FF, top | 0 ps | +4.9 ps at FF (sign-off) | R1 | b992e89 |
+| Flat timing, both levels | 0 ps | setup +32.2 ps at SS, hold +9.4 ps at FF | R1 | b992e89 |
+| Sustained event rate | 487 clocks per event | 486 | R1, bench `workload` | b992e89 |
+| Vertex word latency | 100 clocks | 94 | R1, bench `latency` | b992e89 |
+| Last result latency | 370 clocks | 300 | R1, bench `latency` | b992e89 |
+| Partition utilization | 52% | 49.6% placed, 50.5% routed | R1 | b992e89 |
+| Channels between partitions | 12 um | 10 um | R1 | b992e89 |
+| Die aspect ratio | about 2:1 | 424.5 x 219.2 um (1.94:1) | R1 | b992e89 |
+| SLVT share | 35% | 7.1% partition, 6.2% top | R1 | b992e89 |
+| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.40% VSS | R1 | b992e89 |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.855% VDD, 1.966% VSS, 0.398% VDDA | R1 | b992e89 |
+| DRC, LVS | clean | clean at both levels (no judged DRC marker) | R1 | b992e89 |
+| Placed cells | about 207,000 | 147,081 (16,001 a partition, 19,073 top) | R1 | b992e89 |
 
 The cell total lies below the planned 207,000, because a partition needs
 about 14,400 synthesized cells against the 24,000 estimated, and fell from
@@ -57,33 +58,40 @@ allows without padding. The Ushba-PVF block specification, section 9,
 gives the counts. Power and IR figures rest on the memories' typical-only
 views and are estimates. The DRC deck runs on a sample of windows (36 of
 80 in the partition, 190 of 946 in the top), as the sign-off draws them;
-on the layout of B8 it also ran with seeds 11 and 23 and judged no marker;
-the same draws at the top were stopped unfinished (`runs/top_backend.rst`).
+two further draws at each level (seeds 11 and 23) judged no marker
+(`runs/release.rst`, section 4).
+
+## Release 1.0
+
+Release 1.0 is commit b992e89, signed off in run R1 (`runs/release.rst`):
+`make signoff SIGNOFF_ARGS=--record`, `make release` and `make handoff`
+from a clean checkout. Both levels pass the whole sign-off and the release
+bars, every own check passes, and `signoff/pending` is empty. The hand-off
+folder (`build/handoff`, with its manifest) holds both levels' GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and mode SDC, the PLL views, the
+partition budgets, flat timing and IR drop. `doc/release.rst` lists the
+contents, figures, estimates and known weaknesses, and
+`doc/integration.rst` is written for the chip integrator.
+
+Open at the release, with their runs in `runs/`: the top's IR drop stays
+above 90% of its 2% share (`VSS` 1.966%, `VDD` 1.855%), because the
+sign-off draws each partition's current at its centre and the M8 straps
+carry it up to 24 um to the nearest bump column; the top still repairs hold
+on placement wires and its scan chain is not reordered by leaf, so its
+worst hold at FF is +4.9 ps on a spine shift path; about 330 of the
+partition's hold cells still read more slack than their delay on the
+extracted routes; the top's Liberty views relate the main clock's arcs to
+`clk_ref`. Power, IR drop and timing through the memories rest on the
+register files' typical-only views, and the PLL's views on its figures.
 
 ## State
 
-The RTL is frozen (specification, section 10) and both levels are signed
-off. The project's own checks (`make signoff-checks`: scan shift through
-every chain, four-state reset, flat timing across both levels at SS and FF
-in both modes, PLL keep-out and `VDDA`, IR drop of both levels together,
-floorplan targets and clock trees) pass on the routed levels of runs B8 and
-C13. `signoff/pending` is empty.
-
-The flow reads timing as the sign-off does (its placement tool's own timing
-aim is off): every WNS of both levels lies within 19 ps of the sign-off's
+The RTL is frozen (specification, section 10). The flow reads timing as
+the sign-off does (its placement tool's own timing aim is off): every WNS
+of both levels lies within 19 ps of the sign-off's
 (`runs/correlation.rst`). The partition repairs hold on global routes, with
 its scan chains reordered by clock leaf after the tree, and has 435 hold
 cells against 3,730 in B7.
-
-Known weaknesses, each described in `runs/`: the top's IR drop stays
-above 90% of its 2% share (`VSS` 1.966%, `VDD` 1.855%), because the sign-off draws each
-partition's current at its centre and the M8 straps carry it up to 24 um to
-the nearest bump column; the top still repairs hold on placement wires and
-its scan chain is not reordered by leaf, so its worst hold at FF is +4.9 ps
-on a spine shift path; about 330 of the partition's hold cells still read
-more slack than their delay on the extracted routes; the top's Liberty
-views relate the main clock's arcs to `clk_ref` (see
-`doc/integration.rst`).
 
 ## Running
 
@@ -97,7 +105,10 @@ partition's flow through global placement with its constraint, macro and
 supply checks and the floorplan check, the equivalence check of that netlist
 against the RTL, and the early sign-off of both levels. `make signoff`
 rebuilds both levels to GDS and runs the sign-off of each and the project's
-own checks, and `make handoff` collects the hand-off views. `make correlate`
+own checks (with `SIGNOFF_ARGS=--record` it records the figures in
+`runs/signoff.csv`), `make release` then runs the sign-off's release bars
+on both levels, and `make handoff` collects the hand-off views into
+`build/handoff` with a manifest. `make correlate`
 compares the flow's final timing of both levels with their sign-off runs,
 and `make hold-cells-sector` and `make hold-cells-top` sort the routed
 levels' hold cells by class.
@@ -115,5 +126,6 @@ step that each one runs are given in `tools/README.rst`.
 - `doc/interface.rst`: ports, word formats, ring map and the outcomes where requests meet
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/integration.rst`: notes for chip integration
+- `doc/release.rst`: release 1.0, its hand-off contents, figures, estimates and known weaknesses
 - `tb/README.rst`: the testbench's test plan
 - `runs/`: the run table and the records of the runs that decided something
