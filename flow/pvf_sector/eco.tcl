@@ -59,7 +59,7 @@ if {min($setup_before, $hold_before, $shift_hold_before) >= 0 && $slew_before + 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 -hold_missed_only
 repair_shift_hold
 global_connect
 detailed_placement

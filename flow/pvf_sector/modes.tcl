@@ -30,13 +30,13 @@ proc read_mode {mode} {
 # window, and then left out of the pass with it.
 proc repair_shift_hold {} {
     read_mode shift
-    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
+    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) -hold_missed_only \
         -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     set_clock_latency -source -late $::env(SECTOR_SHIFT_RING_LATE) \
         -clock [get_clocks clk_scan] [get_ports clk_ring]
     set_false_path -hold -from [all_inputs]
     set_false_path -hold -to [all_outputs]
-    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
+    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) -hold_missed_only \
         -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     global_connect
     read_mode func

@@ -32,6 +32,10 @@ if {$step eq "global"} {
     # Global route and repair on its wires; hold is repaired here alone
     # ------------------------------------------------------------------------
 
+    # Hold repair pads only the ends that miss the margin
+    # (-hold_missed_only). By default it also pads ends that meet it, to
+    # keep slack in hand, which gave most of the partition's hold cells.
+
     global_route -guide_file $::env(STAGE_DIR)/6_1_global_route.guide \
         -congestion_iterations 50 \
         -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
@@ -42,7 +46,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(SECTOR_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) \
+    repair_timing -hold -hold_margin $::env(SECTOR_HOLD_MARGIN) -hold_missed_only \
         -max_buffer_percent $::env(SECTOR_HOLD_BUFFER_PERCENT)
     repair_shift_hold
     global_connect

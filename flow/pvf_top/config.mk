@@ -58,9 +58,18 @@ export TOP_SYNC_FIRST_STAGE ?= *stage_0*
 export TOP_TREE_SKEW        ?= 20
 export TOP_HOLD_MARGIN      ?= 5
 
-# Cells at the root of the clk_ring tree, which keep each partition's
-# clk_ring pin behind its clk pin in shift.
-export TOP_RING_TREE_DELAY  ?= BUFx4_ASAP7_75t_R
+# The platform's narrow cells stay barred for pin access, except the delay
+# cells, which give hold repair several buffers' delay in one cell (as in
+# the partition).
+export TOP_HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# In shift, the least lag of clk_ring behind clk at every partition's pins,
+# at SS on placement wires, and the most that the specification's window of
+# 0 to 80 ps allows; the delay cell at the root of the clk_ring tree that
+# is added until the least lag is reached.
+export TOP_RING_LAG_LOW     ?= 45
+export TOP_RING_LAG_HIGH    ?= 80
+export TOP_RING_DELAY_CELL  ?= BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing

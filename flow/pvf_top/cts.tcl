@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  pvf_top clock trees and functional repair
+# cts.tcl  pvf_top clock trees, scan order and setup repair
 # ============================================================================
 
 source $::env(FLOW_COMMON)/read_views.tcl
@@ -113,16 +113,30 @@ foreach {port gate_name} $forwarded {
 }
 
 # ----------------------------------------------------------------------------
-# Repair against the built tree
+# Scan chain by leaf
 # ----------------------------------------------------------------------------
 
-# The port budgets follow the tree, so the constraints are read again.
+# The spine's chain was stitched by location before the tree. Reordered by
+# the leaf that clocks each flop, its shift paths stay inside one leaf but at
+# the joins between leaves, and need no hold cells elsewhere.
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair against the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets follow the tree, so the constraints are read again. Hold
+# is left to the stages on the global routes (hold.tcl), since placement
+# wires read early paths shorter than the routes make them and over-pad.
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -setup
 global_connect
 detailed_placement
 check_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_shift.tcl  pvf_top hold repair in shift mode
+# cts_shift.tcl  pvf_top scan clock tree, ring tree delay and scan ports
 # ============================================================================
 
 source $::env(FLOW_COMMON)/read_views.tcl
@@ -55,11 +55,18 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Each partition holds its paths between the two trees against clk_ring
-# arriving 0 to 80 ps after clk at its pins (specification, section 5). The
-# scan tree leaves them level at the partitions, and derating on the two
-# branches then puts clk_ring up to about 20 ps ahead at FF, so the ring
-# tree's root net gets a delay behind its clock mux. It is added after the
-# scan tree, which would otherwise balance it away.
+# arriving 0 to 80 ps after clk at its pins (specification, section 5), and
+# its sign-off times both pins together; flat timing of both levels then
+# reads a path from a ring register to a clk register with the lag at the
+# pins less the derating on the two branches above them. The scan tree
+# leaves the pins nearly level, so the ring tree's root net gets delay cells
+# behind its clock mux until every partition's clk_ring pin lags its clk pin
+# by at least TOP_RING_LAG_LOW at this session's corner (SS), with the mean
+# of the early and late arrivals; more than TOP_RING_LAG_HIGH at any
+# partition stops the flow. They are added after the scan tree, which would
+# otherwise balance them away. A fixed count of one cell, used before, gave
+# from 11 to 27 ps (SS) on a layout whose trees came out faster, and flat
+# hold failed by 11.9 ps at FF.
 set ring_net [[[$block findInst u_sector_0] findITerm clk_ring] getNet]
 while 1 {
     set driver ""
@@ -74,11 +81,47 @@ while 1 {
     }
     set ring_net [$input getNet]
 }
+
+proc mean_rise_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# The lag of clk_ring behind clk at each partition's pins, in ps
+proc ring_lags {} {
+    set lags {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match u_sector_* [$inst getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        lappend lags [expr {[mean_rise_arrival [get_pins $name/clk_ring]] \
+                          - [mean_rise_arrival [get_pins $name/clk]]}]
+    }
+    return [lsort -real $lags]
+}
+
+set lag_low  $::env(TOP_RING_LAG_LOW)
+set lag_high $::env(TOP_RING_LAG_HIGH)
 set index 0
-foreach cell $::env(TOP_RING_TREE_DELAY) {
-    insert_buffer -net [get_nets [$ring_net getName]] -buffer_cell $cell \
+while 1 {
+    set lags [ring_lags]
+    puts [format "ring tree: %d delay cells, clk_ring lags clk by %.1f to %.1f ps at the partitions" \
+        $index [lindex $lags 0] [lindex $lags end]]
+    if {[lindex $lags 0] >= $lag_low} {
+        break
+    }
+    if {$index >= 8} {
+        error "ring tree: clk_ring still lags by [format %.1f [lindex $lags 0]] ps after $index delay cells"
+    }
+    insert_buffer -net [get_nets [$ring_net getName]] -buffer_cell $::env(TOP_RING_DELAY_CELL) \
         -buffer_name ring_tree_delay_$index -net_name ring_tree_delay_$index
     incr index
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {[lindex $lags end] > $lag_high} {
+    error [format "ring tree: clk_ring lags clk by %.1f ps at a partition, more than %.1f" \
+        [lindex $lags end] $lag_high]
 }
 puts "ring tree: $index delay cells behind [$driver getName] on [$ring_net getName]"
 detailed_placement
@@ -111,15 +154,6 @@ foreach bterm [$block getBTerms] {
 puts "scan ports: $buffered partition scan inputs buffered"
 
 repair_design
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Hold in shift
-# ----------------------------------------------------------------------------
-
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement

@@ -123,20 +123,30 @@ endef
 # Clock trees
 # ----------------------------------------------------------------------------
 
-TOP_CTS_FILES  := $(TOP_COMMON) $(addprefix flow/pvf_top/,cts.tcl cts_shift.tcl hold_ff.tcl report_modes.tcl \
-                    report_tree.tcl) $(wildcard $(FLOW_HOOK_REPORT_PATHS) $(FLOW_HOOK_TOP_CTS))
+TOP_CTS_FILES  := $(TOP_COMMON) $(addprefix flow/pvf_top/,cts.tcl cts_shift.tcl hold.tcl report_modes.tcl \
+                    report_tree.tcl) flow/common/scan_restitch.tcl \
+                    $(wildcard $(FLOW_HOOK_REPORT_PATHS) $(FLOW_HOOK_TOP_CTS))
+
+# $(call top_hold,SS|FF,ss|ff,mode,in,out): hold on global routes, one corner
+# and one mode a session
+define top_hold
+@$(call top_corner_env,$(1),$(2)) HOLD_CORNER=$(1) HOLD_MODE=$(3) HOLD_IN=$(4) HOLD_OUT=$(5) \
+  $(call layout,flow/pvf_top/hold.tcl,$(TOP_DIR)/logs/5_hold_$(2)_$(3).log)
+endef
 
 $(STAMPS)/top_cts.sha: $(TOP_DIR)/4_place.def FORCE
 	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CTS_FILES),$(TOP_SETTINGS) $(LAYOUT_DONT_USE))
 
+# Trees and setup, then hold at FF and at SS in both modes on global routes
 $(TOP_DIR)/5_cts.def: $(STAMPS)/top_cts.sha
 	@$(top_env) $(call layout,flow/pvf_top/cts.tcl,$(TOP_DIR)/logs/5_1_cts.log)
 	@$(top_env) $(call layout,flow/pvf_top/cts_shift.tcl,$(TOP_DIR)/logs/5_2_cts_shift.log)
-	@$(call top_corner_env,FF,ff) HOLD_MODE=func HOLD_IN=5_2_cts_shift HOLD_OUT=5_3_hold_ff \
-	  $(call layout,flow/pvf_top/hold_ff.tcl,$(TOP_DIR)/logs/5_3_hold_ff_func.log)
-	@$(call top_corner_env,FF,ff) HOLD_MODE=shift HOLD_IN=5_3_hold_ff HOLD_OUT=5_cts \
-	  $(call layout,flow/pvf_top/hold_ff.tcl,$(TOP_DIR)/logs/5_4_hold_ff_shift.log)
-	@grep -h '^hold at FF' $(TOP_DIR)/logs/5_3_hold_ff_func.log $(TOP_DIR)/logs/5_4_hold_ff_shift.log
+	$(call top_hold,FF,ff,func,5_2_cts_shift,5_3_hold)
+	$(call top_hold,FF,ff,shift,5_3_hold,5_4_hold)
+	$(call top_hold,SS,ss,func,5_4_hold,5_5_hold)
+	$(call top_hold,SS,ss,shift,5_5_hold,5_cts)
+	@grep -h '^scan restitch' $(TOP_DIR)/logs/5_1_cts.log
+	@grep -h '^hold at' $(addprefix $(TOP_DIR)/logs/5_hold_,ff_func.log ff_shift.log ss_func.log ss_shift.log)
 	@grep -h '^forwarded clock' $(TOP_DIR)/logs/5_1_cts.log
 	$(call top_reports,5_cts)
 
