@@ -1,6 +1,6 @@
-=========================================
-Flow timing against sign-off, C12 and C13
-=========================================
+=================================================
+Flow timing against sign-off, C12, C13 and R2
+=================================================
 
 .. ===========================================================================
 .. correlation.rst  where the flow and the sign-off read timing differently
@@ -19,8 +19,10 @@ timing facts of the level's whole run (``timing/MODE/CORNER/sta.tsv``).
 - ``runs/flow_signoff_timing_c12.csv``: the layouts of run C12 (commit
   6a678d2) with the aim that the flow then used, against C12's sign-off
   runs of both levels;
-- ``runs/flow_signoff_timing.csv``: the layouts of runs B8 and C13 with
-  the flow's present reading, against B8's and C13's sign-off runs.
+- ``runs/flow_signoff_timing.csv``: the layouts of run R2 (B9 and C16)
+  with the flow's present reading, against R2's sign-off runs of both
+  levels (made in R2's build folder after its sign-off). The figures of B8
+  and C13 in section 4 come from the same table at commit fb86cb7.
 
 A positive difference means that the sign-off reads more slack than the
 flow. "Largest endpoint difference" is over the flow's ten worst endpoints
@@ -103,3 +105,46 @@ The top's hold at FF reads 5.7 ps better in the flow than in the sign-off
 (10.6 against 4.9 ps); the top's hold passes run with a 5 ps margin on
 placement wires, and the routed result keeps 4.9 ps. That is the one
 difference that works against the sign-off, and it is under 25 ps.
+
+5. Run R2 (B9 and C16)
+======================
+
+On the layouts of R2, after hold repair was changed to pad only the ends
+that miss (``runs/hold_cells.rst``, section 4), the WNS of both levels,
+modes and corners compare as follows (``runs/flow_signoff_timing.csv``):
+
+========== ====== ====== ========================= =========================
+Level      Mode   Corner Setup WNS flow / sign-off Hold WNS flow / sign-off
+========== ====== ====== ========================= =========================
+pvf_sector func   SS     60.9 / 65.8               24.9 / 24.9
+pvf_sector func   FF     248.0 / 249.8             5.1 / 4.2
+pvf_sector shift  SS     1306.7 / 1317.1           24.9 / 24.9
+pvf_sector shift  FF     1684.4 / 1689.6           5.1 / 4.2
+pvf_top    func   SS     40.6 / 46.3               22.2 / 22.0
+pvf_top    func   FF     308.6 / 339.8             7.2 / 7.1
+pvf_top    shift  SS     556.3 / 562.9             13.6 / 22.0
+pvf_top    shift  FF     1311.4 / 1313.5           7.2 / 7.1
+========== ====== ====== ========================= =========================
+
+TNS is 0 on both sides everywhere. Hold now reads within 0.9 ps on both
+levels at FF, where the flow's hold passes work; the flow reads the
+partition's 0.9 ps higher than the sign-off, and both stay above 0. One WNS
+difference exceeds 25 ps, and three endpoint differences, all on paths with
+over 300 ps of setup slack:
+
+- ``pvf_top`` setup in ``func`` at FF, +31.2 ps: the worst end in the
+  flow is the spine's lockup latch ``scan_lockup_0_0/D`` (308.6 ps), which
+  the sign-off reads at 355.8 ps (+47.2 ps), as in C13 (+40.3 ps). The
+  flow's path report of that latch check credits no clock reconvergence
+  pessimism on the closing edge, while its own time-borrowing summary of
+  the same path lists 37.7 ps of it; the sign-off prints only its five
+  worst paths a group, so its split of the 47.2 ps was not read. The flow
+  repairs setup at SS only, where the two readings of this level differ by
+  5.7 ps, so no repair acts on it; it was not changed.
+- ``ring_out`` in shift, +109.1 ps at SS and +57.0 ps at FF: the output
+  budget's reference register, as in C13.
+- The top's shift hold at SS reads 8.4 ps lower in the flow (13.6 against
+  22.0 ps, up to 18.2 ps at one track input): in shift the track inputs
+  count from the ``clk_scan`` mean that the same helper picks
+  (``constraints/pvf_top_shift.sdc``); the registers that the two readings
+  pick were not compared, and the flow's is the lower reading.

@@ -1,6 +1,6 @@
-=========================================
-Hold cells by class, runs C12 and B8/C13
-=========================================
+=================================================
+Hold cells by class, runs C12, B8/C13 and B9/C16
+=================================================
 
 .. ===========================================================================
 .. hold_cells.rst  what the hold cells pad, why, and what changed
@@ -105,3 +105,102 @@ spine's long wires to the partitions (its log: +578 um2, +30.5% of the
 placed area); then 222 clock buffers, 142 port buffers, 79 tie cells and
 109 cells of later repairs. Whether fewer of the placement buffers would
 do was not examined.
+
+4. The repair's own padding, and the top's stages (B9, C14 to C16)
+===================================================================
+
+Cause. The hold repair of the placement tool, by default, pads ends that
+already meet the hold margin as well, to keep slack in hand; only with
+``-hold_missed_only`` does it stop at the ends that miss. Its iteration
+table shows it: on the top's first trial of hold on global routes (C14, FF,
+``func``, from the same database) it reached a worst slack of +16.7 ps and
+no failing end after 536 buffers and went on to 959, and on the ring input
+``ring_in`` it left 170 ps of slack where 5 ps was asked. With
+``-hold_missed_only`` the same pass added 277. In the partition, whose
+stages did not otherwise change, the global-route repair added 66 cells
+where it had added 435 (B8): the default padding, not the wires, is where
+most of the cells that the estimate above called removable in B8 came
+from. At the top both causes applied. Both levels now pass ``-hold_missed_only`` to
+every hold repair (``flow/pvf_sector/route.tcl``, ``modes.tcl``,
+``eco.tcl``, ``flow/pvf_top/hold.tcl``).
+
+The top's stages now follow the partition's:
+
+- the spine's chain is reordered by clock leaf after the tree
+  (``flow/common/scan_restitch.tcl`` from ``flow/pvf_top/cts.tcl``): leaf
+  crossings 1,002 before and 112 after, 221 chain buffers removed;
+- the tree stages repair setup only; hold is repaired on global routes in
+  four sessions of one corner and one mode each (``flow/pvf_top/hold.tcl``:
+  FF ``func``, FF shift, SS ``func``, SS shift), each routing globally
+  first, with the platform's delay cells (``HB1`` to ``HB4``) allowed as in
+  the partition. In C16 the FF passes added 128 and 95 cells and the SS
+  passes none.
+
+Counts at FF on the routed layouts of B9 and C16 (the layouts of run R2,
+which rebuilt them exactly), against B8 and C13, by the method of section 1:
+
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+Class                    B8     of them B9     of them C13    of them C16    of them
+                                remov.         remov.         remov.         remov.
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+shift, across leaves     63     27      5      0       219    124     14     1
+shift, same leaf         0      0       0      0       41     38      0      0
+data                     318    271     25     0       409    206     144    49
+memory                   9      0       1      0       48     48      0      0
+other                    21     18      23     18      60     13      71     43
+boundary                 24     18      12     9       49     42      12     12
+enable                   0      0       0      0       0      0       0      0
+total                    435    334     66     27      826    471     241    105
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+
+The partition keeps 66 hold cells and the top 241, 769 on the die against
+4,306 (B8 and C13) and 31,357 (C12). By the domains at the two ends of
+each chain (the report's ``domains`` and ``needed_by`` columns):
+
+- partition: 25 on data paths into ``clk_ring`` registers, 22 of them
+  needed only for the shift window in which ``clk_ring`` arrives up to 80 ps
+  late; 23 in front of logic gates (class other), 18 of them on paths from
+  ``clk_ring`` registers; 12 on inputs timed from the pin; 5 on scan joints
+  between leaves; 1 on a memory pin;
+- top: 97 on data paths into ``clk`` registers and 47 into ``clk_ring``
+  registers; 71 in front of logic gates, among them 25 on the PLL's
+  ``lock`` output before the first stage of its ``clk`` synchronizer, which
+  the constraints time as a synchronous path from ``clk_ref`` (about 300 ps
+  to pad at FF), and three chains of eight delay cells on the ring inputs,
+  which are timed from their pins at 0 ps and need the ring tree's whole
+  insertion delay; 12 on boundary paths, among them the spine chain's
+  ``scan_in[8]``; 14 on scan joints.
+
+The estimate's 105 removable cells at the top are mostly in such port
+chains: on the three ring inputs the chains of eight delay cells read 74 to
+87 ps of slack at FF on the extracted routes, where the global-route
+estimate of the repair read 14 ps; the estimate ignores the load that a
+removed cell leaves to its driver, and was not turned into an ECO.
+
+Placed cells and utilization (R2's sign-off): partition 15,632 (16,001 in
+B8), cell area 2,626 um2 (2,648), 50.2% routed utilization (50.5%); top
+17,813 (19,073), cell area 2,595 um2 (2,667). Power 212.3 mW at the top
+(212.3) and 25.53 mW a partition (25.53).
+
+Hold stays met everywhere (R2): partition +4.2 ps at FF and +24.9 ps at SS
+in both modes; top +7.1 ps at FF and +22.0 ps at SS; flat timing of
+both levels +5.1 ps (``func``) and +4.8 ps (shift) at FF, +22.2 and +13.6 ps
+at SS. The margins are smaller than in B8 and C13 (+8.8, +4.9 and +9.4 ps at
+FF), because the repair no longer adds slack that is not asked for; the
+repair's margin is 5 ps over the specification's 8 ps hold uncertainty and
+5% OCV.
+
+Worst ten hold paths at FF, partition (R2's sign-off, the same in both
+modes): all ten are scan joints, a flop's QN straight into the next flop's
+SI with no hold cell, where the chain passes from one leaf to another. Six
+cross between clock-gating groups: from the ring's coefficient banks to the
+weight engine (``u_ring.wgt_coef[326]`` to ``l2_mac[1].result[3]``,
++4.2 ps, then +5.5 to +7.6 ps), the association engine's score into the
+ring's ``asc_coef`` bank (+6.1 ps) and a ring status synchronizer into the
+update bits (+6.9 ps); four go from update bits into configuration bits
+(+10.2 to +11.7 ps). The flow read the worst hold at 5.5 ps on global
+routes and 5.1 ps on its extraction; the sign-off reads 4.2 ps.
+
+Top: the same kind, scan joints where the reordered chain passes from one
+leaf to another, +7.1 to +9.8 ps on the ``clk`` tree and +14.5 to +21.2 ps
+in the ring segment (``runs/top_backend.rst``, section 5).

@@ -29,3 +29,9 @@ B8,pvf_sector,signoff,13a6b6f,96.12x74.52,+65.9,0,+8.8,0,0,2648,50.5,16001,SIGNO
 C13,pvf_top,signoff,13a6b6f,424.494x219.24,+39.3,0,+4.9,0,0,2667,,19073,SIGNOFF PASS; timing aim off; 826 hold cells; IR 1.855% VDD 1.966% VSS 0.398% VDDA; 212.3 mW; own checks pass; top DRC seeds stopped unfinished
 R1,pvf_sector,signoff,b992e89,96.12x74.52,+65.9,0,+8.8,0,0,2648,50.5,16001,release run: make signoff --record from a clean checkout; SIGNOFF PASS and release bars PASS; layout equal to B8
 R1,pvf_top,signoff,b992e89,424.494x219.24,+39.3,0,+4.9,0,0,2667,,19073,release run: SIGNOFF PASS and release bars PASS; own checks pass; layout equal to C13; DRC seeds 11 and 23 judged no marker
+C14,pvf_top,clock tree,pre-d8b8cdf,424.494x219.24,,,,,,,,,hold on global routes at FF and SS; the repair's default padding of ends that meet the margin: 959+552+160+37 hold cells; -hold_missed_only from then on
+B9,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,hold repair pads only ends that miss; 66 hold cells; signed off whole in R2; DRC seeds 11 and 23 judged no marker
+C15,pvf_top,flat timing,pre-d8b8cdf,424.494x219.24,+38.2,0,-11.9,,,,,,sign-off --only slack passes (hold +7.2 ps at FF); flat shift hold fails in the partitions: one fixed ring tree delay cell left clk_ring 11 to 27 ps behind clk at SS
+C16,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,ring lag measured (three cells; 64 to 80 ps at SS); 241 hold cells; chain by leaf; signed off whole in R2
+R2,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B9
+R2,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,make signoff --record from a clean checkout; SIGNOFF PASS; own checks pass; layout equal to C16; 96 min

@@ -1,5 +1,5 @@
 =========================================
-Partition back end, runs B1 to B8
+Partition back end, runs B1 to B9
 =========================================
 
 .. ===========================================================================
@@ -24,6 +24,7 @@ B5    whole sign-off    +132.8 ps +13.2 ps  0         0     19,394 / 56.4%    OP
 B6    whole sign-off    +132.8 ps +13.2 ps  0         0     19,394 / 56.4%    PASS
 B7    whole sign-off    +138.3 ps +10.8 ps  0         0     19,539 / 54.2%    PASS, new outline 96.12 x 74.52 um
 B8    whole sign-off    +65.9 ps  +8.8 ps   0         0     16,001 / 50.5%    PASS, hold on global routes, IR 0.42%
+B9    whole sign-off    +65.8 ps  +4.2 ps   0         0     15,632 / 50.2%    PASS (run R2), 66 hold cells
 ===== ================= ========= ========= ========= ===== ================= ==========================================
 
 2. Cause and fix
@@ -121,10 +122,25 @@ the sign-off's voltage files at 0.54 um tiles (white no drop, red 0.9% and
 more), are ``doc/pictures/pvf_sector_ir_vdd_c12.png`` (the partition of
 C12, as B7: the red row stub at the west end of the channel, x 45 um, y 32
 um) and ``doc/pictures/pvf_sector_ir_vdd.png`` (B8: the worst node is a
-register at x 38.6 um, y 20.4 um, 0.417%, in the spread of the logic).
+register at x 38.6 um, y 20.4 um, 0.417%, in the spread of the logic; the
+picture is now drawn from run R2, B9's layout, whose worst node lies at the
+same place with the same drop).
 The second is rebuilt by ``make ir-map-sector`` from the partition's
 sign-off run; the first was drawn from C12's run folder, which the
 repository does not rebuild.
+
+B9 is B8's flow with one change: every hold repair pads only the ends that
+miss its margin (``-hold_missed_only``). By default the repair also pads
+ends that already meet the margin, to keep slack in hand; that gave most of
+B8's 435 hold cells. The global-route repair now adds 34 cells in
+``func``, 12 in shift and 20 for the shift window of ``clk_ring``, 66 in all
+(``runs/hold_cells.rst``, section 4). B9 was signed off whole in run R2
+(``make signoff`` from a clean checkout of commit 577740e): SIGNOFF PASS,
+setup +65.8 ps at SS, hold +4.2 ps at FF and +24.9 ps at SS, 15,632 placed
+cells, 50.2% routed utilization, 25.53 mW, IR drop 0.417% on ``VDD`` and 0.395% on ``VSS``. Its DRC
+was drawn with seeds 11 and 23 as well (``--only drc --seed N``, 3 jobs
+each): no judged marker in either (14,200 and 14,519 stock markers), and
+none in R2's own draw (13,838).
 
 DRC beyond the sampled windows: the drc check ran on B8's layout with seeds
 11 and 23 (``signoff run signoff/pvf_sector.toml --only drc --seed N``,
@@ -136,10 +152,9 @@ as well.
 3. Not met or not checked
 =========================
 
-The hold cells of B8 are still padded more than the extracted routes need
-at FF: a per-chain estimate (``make hold-cells-sector``) finds 334 of the
-435 removable with 10 ps kept; an ECO that takes them out on the routed
-database was not written. In B7 the clk tree arrives at
+The estimate of section 1 of ``runs/hold_cells.rst`` still finds 27 of
+B9's 66 hold cells removable at FF with 10 ps kept; no ECO removes them.
+In B7 the clk tree arrives at
 163, 119 and 95 ps (SS, TT, FF) against the specification's 180, 130 and
 100 ps, and ``clk_ring`` at 188, 137 and 110 ps, 7 to 10 ps later than the
 targets. The sign-off's rtl check rests 369 of 12,674 compare points on

@@ -1,5 +1,5 @@
 ================================
-Top back end, runs C1 to C13
+Top back end, runs C1 to C16
 ================================
 
 .. ===========================================================================
@@ -39,6 +39,11 @@ C11   sign-off     +149.2 ps    supply sources of the old die (ir); pending    s
                                 rows that no longer applied (drc, record)      rows removed
 C12   sign-off     +149.2 ps    --                                             --
 C13   sign-off     +39.3 ps     --                                             --
+C14   clock tree   1,708 hold   the repair pads ends that already meet its     ``-hold_missed_only``; hold on global routes,
+                   cells        margin, keeping slack in hand                  one corner and mode a session, chain by leaf
+C15   flat timing  -11.9 ps     one fixed ring tree delay cell: ``clk_ring``   delay cells added until ``clk_ring`` lags by
+                                lagged ``clk`` by 11 to 27 ps at SS            45 ps at SS, 80 ps a hard stop
+C16   sign-off     +46.3 ps     --                                             -- (run R2)
 ===== ============ ============ ============================================== =================================================
 
 2. Runs C1 to C5
@@ -233,12 +238,85 @@ Both draws were then run to the end on the same layout with 4 and 3 jobs
 (seed 11 took 83 minutes, seed 23 108), each with no judged marker; they are given with
 the release run R1, whose layout is C13's (``runs/release.rst``).
 
-5. Not met or not checked
+5. Runs C14 to C16
+==================
+
+The top's stages now follow the partition's (``runs/hold_cells.rst``,
+section 4):
+
+- after the tree, the spine's scan chain is reordered by the clock leaf of
+  each flop (``flow/common/scan_restitch.tcl``): 1,002 leaf crossings
+  before and 112 after, 221 chain buffers removed;
+- the tree stages repair setup only, and hold is repaired on global routes
+  in four sessions of one corner and one mode each (``flow/pvf_top/hold.tcl``,
+  FF ``func``, FF shift, SS ``func``, SS shift), with the platform's delay
+  cells allowed;
+- every hold repair pads only the ends that miss its margin.
+
+C14 was the first trial of hold on global routes. Its four passes added
+959, 552, 160 and 37 cells: the repair's iteration table reached a worst
+slack of +16.7 ps with no failing end after 536 buffers in the first pass
+and went on adding, because by default it also pads ends that meet the
+margin. With ``-hold_missed_only`` the passes added 277 and 240, then none;
+with the delay cells and the partition of B9, 128, 95, 0 and 0 (C15).
+
+C15 passed the sign-off's slack and electrical checks (``--only
+slack,electrical``: setup +38.2 ps at SS, hold +7.2 ps at FF), but flat
+timing of both levels failed hold in shift by 11.9 ps at FF and 4.4 ps at
+SS, on paths inside the partitions from the ring's update registers on
+``clk_ring`` to the coefficient banks on ``clk``. The one fixed delay cell
+at the ring tree's root left ``clk_ring`` only 11 to 27 ps behind ``clk`` at
+the partitions' pins at SS (R1's layout: 69 to 86 ps, above the window at
+two partitions, which flat timing passed), since the trees of this layout
+came out faster without the tree stage's hold repair. The
+specification (section 5) has the top keep ``clk_ring`` 0 to 80 ps behind
+``clk``; the stage now measures the lag at every partition and adds delay
+cells (``BUFx2``) behind the ring clock mux until the least lag at SS
+reaches 45 ps, and stops the flow if any lag exceeds 80 ps. In C16 three
+cells gave 60.4 to 76.0 ps on placement wires; on the routed layout the lag
+reads 64 to 80 ps at SS, the window's edge at ``u_sector_7``, and 28 to 43
+ps at FF (means of early and late arrival); two cells would have left 15 to
+30 ps at FF, where the ring-to-clk paths need about 16. Flat timing passes: hold +5.1 ps (``func``) and +4.8 ps
+(shift) at FF, +22.2 and +13.6 ps at SS, setup +40.6 ps at SS.
+
+C16 is the layout that run R2 rebuilt and signed off from a clean checkout
+(commit 577740e, ``runs/release_r2.rst``). Its figures are given in
+the following table, at SS for setup and at FF for hold, with TNS 0 in
+every case.
+
+====================== ============================================
+Figure                 C16 (run R2)
+====================== ============================================
+Setup, func            +46.3 ps
+Setup, shift           +562.9 ps
+Hold, func and shift   +7.1 ps at FF, +22.0 ps at SS
+Router violations      0
+DRC                    0 judged markers on 190 of 946 windows
+LVS                    pass
+Antenna                not applicable (no rules in the kit)
+IR drop                1.85% VDD, 1.97% VSS, 0.40% VDDA
+Power                  212.3 mW at TT (memories typical only)
+Placed cells           17,813 at the top, 15,632 a partition
+Hold cells             241 at the top, 66 a partition
+Die                    424.494 x 219.24 um
+====================== ============================================
+
+Worst ten hold paths of the top at FF (R2's sign-off, the same in both
+modes): all ten are scan joints, a flop's QN straight into the next flop's
+SI, where the reordered chain passes from one leaf to another: five between
+spine registers of the ``clk`` tree (``u_track_router.in_z0[1]`` to
+``in_features[14]``, +7.1 ps, then +7.7 to +9.8 ps in the vertex finder,
+the histogram sum and the score merge) and five in the ring segment on
+``clk_ring`` (+14.5 to +21.2 ps). The flow read them at its 5 ps margin or
+more on global routes.
+
+6. Not met or not checked
 =========================
 
-At the top, hold at FF is still repaired on placement wires and checked
-after routing only, and the chain is not reordered by leaf (C13). The top's
-IR drop stays above 90% of its share (C13). The
+At the top, 25 hold cells pad the PLL's ``lock`` output into its
+synchronizer's first stage, which the constraints time as a synchronous
+path from ``clk_ref``; no hold exception was made there. The top's
+IR drop stays above 90% of its share (C13, C16). The
 sign-off's rtl check rests 531 of 8,922 compare points of the top on random
 cycles (C12), and each draw of the DRC deck sees a fifth of the windows. Mutation leaves
 two survivors at the top, both described in the test plan (section 7).

@@ -13,53 +13,55 @@ the spine multiplies the 40.079 MHz bunch clock by 27.
 
 ![Routed top level: eight partitions in mirrored pairs around the spine, PLL at the centre](doc/pictures/pvf_top_final.png)
 
-The picture shows the routed top of run C13, whose layout the release run
-R1 rebuilt exactly, without its supply wires,
+The picture shows the routed top of run C16, whose layout run R2 rebuilt
+exactly, without its supply wires,
 drawn by `make readme-picture` from the routed layout (a generated file,
 as is `doc/pictures/pvf_sector_final.png`, the routed partition).
 
 ## Targets and measured results
 
-Both levels are signed off at their targets in run R1, the release run of
-release 1.0: `make signoff` from a clean checkout of commit b992e89 gives
-SIGNOFF PASS for the partition and for the top with its eight partitions
-(the die-area goals among the checks), the sign-off's release bars pass at
-both levels, and the project's own checks pass. R1 rebuilt the layouts of
-runs B8 and C13 exactly (`runs/release.rst`). The following table compares
-the targets with the measured figures, each with its run (see `runs/`) and
-the commit that the figures come from.
+Both levels are signed off at their targets in run R2: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 577740e with an empty
+build folder gives SIGNOFF PASS for the partition and for the top with its
+eight partitions (the die-area goals among the checks), and the project's
+own checks pass. R2 rebuilt the layouts of runs B9 and C16 exactly
+(`runs/top_backend.rst`, section 5). The following table compares the
+targets with the measured figures, each with its run (see `runs/`) and the
+commit that the figures come from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +65.9 ps, TNS 0 (sign-off) | R1 | b992e89 |
-| Hold at SS and FF, partition | 0 ps | +8.8 ps at FF (sign-off) | R1 | b992e89 |
-| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +39.3 ps func, +809.6 ps shift, TNS 0 (sign-off) | R1 | b992e89 |
-| Hold at SS and FF, top | 0 ps | +4.9 ps at FF (sign-off) | R1 | b992e89 |
-| Flat timing, both levels | 0 ps | setup +32.2 ps at SS, hold +9.4 ps at FF | R1 | b992e89 |
-| Sustained event rate | 487 clocks per event | 486 | R1, bench `workload` | b992e89 |
-| Vertex word latency | 100 clocks | 94 | R1, bench `latency` | b992e89 |
-| Last result latency | 370 clocks | 300 | R1, bench `latency` | b992e89 |
-| Partition utilization | 52% | 49.6% placed, 50.5% routed | R1 | b992e89 |
-| Channels between partitions | 12 um | 10 um | R1 | b992e89 |
-| Die aspect ratio | about 2:1 | 424.5 x 219.2 um (1.94:1) | R1 | b992e89 |
-| SLVT share | 35% | 7.1% partition, 6.2% top | R1 | b992e89 |
-| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.40% VSS | R1 | b992e89 |
-| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.855% VDD, 1.966% VSS, 0.398% VDDA | R1 | b992e89 |
-| DRC, LVS | clean | clean at both levels (no judged DRC marker) | R1 | b992e89 |
-| Placed cells | about 207,000 | 147,081 (16,001 a partition, 19,073 top) | R1 | b992e89 |
+| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +65.8 ps, TNS 0 (sign-off) | R2 | 577740e |
+| Hold at SS and FF, partition | 0 ps | +4.2 ps at FF, +24.9 ps at SS (sign-off) | R2 | 577740e |
+| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +46.3 ps func, +562.9 ps shift, TNS 0 (sign-off) | R2 | 577740e |
+| Hold at SS and FF, top | 0 ps | +7.1 ps at FF, +22.0 ps at SS (sign-off) | R2 | 577740e |
+| Flat timing, both levels | 0 ps | setup +40.6 ps at SS, hold +4.8 ps at FF | R2 | 577740e |
+| Sustained event rate | 487 clocks per event | 486 | R2, bench `workload` | 577740e |
+| Vertex word latency | 100 clocks | 94 | R2, bench `latency` | 577740e |
+| Last result latency | 370 clocks | 300 | R2, bench `latency` | 577740e |
+| Partition utilization | 52% | 49.6% placed, 50.2% routed | R2 | 577740e |
+| Channels between partitions | 12 um | 10 um | R2 | 577740e |
+| Die aspect ratio | about 2:1 | 424.5 x 219.2 um (1.94:1) | R2 | 577740e |
+| SLVT share | 35% | 7.3% partition, 7.7% top | R2 | 577740e |
+| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.395% VSS | R2 | 577740e |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.854% VDD, 1.966% VSS, 0.398% VDDA | R2 | 577740e |
+| DRC, LVS | clean | clean at both levels (no judged DRC marker) | R2 | 577740e |
+| Placed cells | about 207,000 | 142,869 (15,632 a partition, 17,813 top) | R2 | 577740e |
 
 The cell total lies below the planned 207,000, because a partition needs
 about 14,400 synthesized cells against the 24,000 estimated, and fell from
-175,672 (C12) once hold was repaired at the sign-off's reading
-(`runs/hold_cells.rst`). The weight
+175,672 (C12) to 147,081 (R1) and 142,869 (R2) as hold was repaired at the
+sign-off's reading and then only where it misses (`runs/hold_cells.rst`:
+769 hold cells on the die against 31,357 in C12). The weight
 engine was set to 12 multipliers (the larger of the two sizes) after the
 first synthesis, which is the nearest to the plan that the architecture
 allows without padding. The Ushba-PVF block specification, section 9,
 gives the counts. Power and IR figures rest on the memories' typical-only
-views and are estimates. The DRC deck runs on a sample of windows (36 of
-80 in the partition, 190 of 946 in the top), as the sign-off draws them;
-two further draws at each level (seeds 11 and 23) judged no marker
-(`runs/release.rst`, section 4).
+views and are estimates (212.3 mW at TT for the block in R2). The DRC deck
+runs on a sample of windows (36 of 80 in the partition, 190 of 946 in the
+top), as the sign-off draws them; two further draws at each level (seeds
+11 and 23) judged no marker on the layouts of R1, and on the partition of
+R2 (`runs/release.rst`, section 4; `runs/sector_backend.rst`).
 
 ## Release 1.0
 
@@ -84,14 +86,26 @@ extracted routes; the top's Liberty views relate the main clock's arcs to
 `clk_ref`. Power, IR drop and timing through the memories rest on the
 register files' typical-only views, and the PLL's views on its figures.
 
+Since release 1.0 the flow's hold repair pads only the ends that miss its
+margin (the repair's default also padded ends that met it), and the top
+repairs hold on global routes, one corner and mode a session, with its scan
+chain reordered by clock leaf and its ring tree delay measured against the
+specification's window (`runs/hold_cells.rst`, section 4;
+`runs/top_backend.rst`, section 5). The layouts changed; run R2 signs
+them off, and the release bars and the hand-off of release 1.0 describe
+release 1.0's layouts, not these.
+
 ## State
 
 The RTL is frozen (specification, section 10). The flow reads timing as
-the sign-off does (its placement tool's own timing aim is off): every WNS
-of both levels lies within 19 ps of the sign-off's
-(`runs/correlation.rst`). The partition repairs hold on global routes, with
-its scan chains reordered by clock leaf after the tree, and has 435 hold
-cells against 3,730 in B7.
+the sign-off does (its placement tool's own timing aim is off): on R2's
+layouts every hold WNS lies within 0.9 ps of the sign-off's at FF and every
+setup WNS at SS within 11 ps; one setup WNS at FF differs by 31.2 ps, on a
+lockup latch with over 300 ps of slack (`runs/correlation.rst`, section 5).
+Both levels repair hold on global routes, with their scan chains reordered
+by clock leaf after the tree: 66 hold cells a partition and 241 at the top,
+against 435 and 826 at release 1.0. The top's IR drop stays above 90% of
+its 2% share (1.854% `VDD`, 1.966% `VSS`), for the reason given above.
 
 ## Running
 
