@@ -95,14 +95,14 @@ Each event appears on the east edge as one vertex beat, then its score
 beats, the last beat carrying ``res_last``. The beat kinds are given in the
 following table.
 
-============ ============= ============ ================ =====================
-Beat         ``res_valid`` ``res_vertex`` ``res_lane_valid`` ``res_data``
-============ ============= ============ ================ =====================
-idle         0             0            0000             not defined
-vertex       1             1            0000             vertex word
-score        1             0            any but 0000     up to four score lanes
-end          1             0            0000             not defined
-============ ============= ============ ================ =====================
+============ ============= ============== ==================== ======================
+Beat         ``res_valid`` ``res_vertex`` ``res_lane_valid``   ``res_data``
+============ ============= ============== ==================== ======================
+idle         0             0              0000                 not defined
+vertex       1             1              0000                 vertex word
+score        1             0              any but 0000         up to four score lanes
+end          1             0              0000                 not defined
+============ ============= ============== ==================== ======================
 
 ``res_last`` is high on exactly one beat of every event, its final beat. It
 is on a score beat or on an end beat. It is on the vertex beat only when the
@@ -309,22 +309,22 @@ int8 except where marked. The weight network has inputs i = 0 to 2 and
 hidden nodes j = 0 to 7. The association network has inputs i = 0 to 3 and
 hidden nodes j = 0 to 7.
 
-============== ================== ======= ================================================
-Bits           Field              Default Meaning
-============== ================== ======= ================================================
-[0]            ``wgt_epoch``      --      status: epoch loaded by the weight engine
-[1]            ``asc_epoch``      --      status: epoch loaded by the association engine
-[9:2]          ``guard_count``    --      status: tracks dropped by the overwrite guard, Gray
-[10+8(3j+i)+:8] ``wgt_w1[j][i]``  0       weight network, layer 1
-[202+8j+:8]    ``wgt_b1[j]``      0       weight network, layer 1 bias
-[266+8j+:8]    ``wgt_w2[j]``      0       weight network, layer 2
-[330+:8]       ``wgt_b2``         1       weight network, layer 2 bias
-[338+8(4j+i)+:8] ``asc_w1[j][i]`` 0       association network, layer 1
-[594+8j+:8]    ``asc_b1[j]``      0       association network, layer 1 bias
-[658+8j+:8]    ``asc_w2[j]``      0       association network, layer 2
-[722+:8]       ``asc_b2``         0       association network, layer 2 bias
-[730+:8]       ``score_min``      128     flag threshold, unsigned
-============== ================== ======= ================================================
+================ ================== ======= ================================================
+Bits             Field              Default Meaning
+================ ================== ======= ================================================
+[0]              ``wgt_epoch``      --      status: epoch loaded by the weight engine
+[1]              ``asc_epoch``      --      status: epoch loaded by the association engine
+[9:2]            ``guard_count``    --      status: tracks dropped by the overwrite guard, Gray
+[10+8(3j+i)+:8]  ``wgt_w1[j][i]``   0       weight network, layer 1
+[202+8j+:8]      ``wgt_b1[j]``      0       weight network, layer 1 bias
+[266+8j+:8]      ``wgt_w2[j]``      0       weight network, layer 2
+[330+:8]         ``wgt_b2``         1       weight network, layer 2 bias
+[338+8(4j+i)+:8] ``asc_w1[j][i]``   0       association network, layer 1
+[594+8j+:8]      ``asc_b1[j]``      0       association network, layer 1 bias
+[658+8j+:8]      ``asc_w2[j]``      0       association network, layer 2
+[722+:8]         ``asc_b2``         0       association network, layer 2 bias
+[730+:8]         ``score_min``      128     flag threshold, unsigned
+================ ================== ======= ================================================
 
 3.4 Update acceptance
 ---------------------

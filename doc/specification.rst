@@ -1,6 +1,6 @@
-============================
+=============================
 Ushba-PVF block specification
-============================
+=============================
 
 .. ===========================================================================
 .. specification.rst  function, clocks, resets, budgets, floorplan
