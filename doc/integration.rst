@@ -18,10 +18,10 @@ Tracks enter on the west edge and results leave on the east edge. The
 configuration ring runs on a clock of its own, and scan shift bypasses the
 PLL.
 
-Both levels are signed off in run R1, the release run of release 1.0
-(commit b992e89), which rebuilt the layouts of runs B8 (partition) and C13
+Both levels are signed off in run R2, the release run of release 1.1
+(commit b056c0e), which rebuilt the layouts of runs B9 (partition) and C16
 (top) exactly, so figures of those runs hold for the release. The hand-off
-views are built from R1, whose figures are given in the README and the
+views are built from R2, whose figures are given in the README and the
 release note. Every
 other figure in these notes names the run that made it. Function, clocks
 and resets are specified in the Ushba-PVF block specification, and ports,
@@ -36,7 +36,7 @@ these notes is in block coordinates in um. The spine runs west to east
 between y = 79.650 and 139.590 um and holds every signal port and the PLL.
 The instances stand as the following table gives, each origin being the
 lower-left corner of the placed outline (partition 96.120 x 74.520 um, PLL
-40 x 30 um) in the layout of run C13. Sector n + 4 lies below sector n.
+40 x 30 um) in the layout of run C16. Sector n + 4 lies below sector n.
 
 ================================ ========== ============================== ===========
 Instances                        Cell       Origin (um)                    Orientation
@@ -50,7 +50,7 @@ Instances                        Cell       Origin (um)                    Orien
 The partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
 only supplies. The PLL has a 5 um placement halo, and routing blockages on
 M1 to M6 cover it and its halo from (187.256, 89.500) to (237.256, 129.500).
-The PLL keep-out check passes on the C13 layout. The top's LEF blocks M1 to
+The PLL keep-out check passes on the C16 layout (run R2). The top's LEF blocks M1 to
 M9 over the whole die except the opening above ``clk_ref`` (section 4.2), so
 the chip routes nothing across the block.
 
@@ -69,7 +69,7 @@ placement with the pitch, pad and margin set in ``flow/pvf_top/config.mk``.
 It writes every bump by name, net and centre to the bump record
 ``build/pvf_top/bumps.tcl``, and the feed points of the drop analysis to
 ``build/pvf_top/power_sources.toml``, which ``make signoff-top`` holds equal
-to the sources of the top's sign-off configuration. The array of the C13
+to the sources of the top's sign-off configuration. The array of the C16
 layout is given in the following table.
 
 =============== =============================================================
@@ -108,10 +108,10 @@ pin shape of its net.
 
 The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is divided as 1% inside
 a partition and 2% at the top, and ``VDDA`` has 2% at the top (the Ushba-PVF
-block specification, section 7). Run B8 gives 0.417% on ``VDD`` and 0.40% on
-``VSS`` in the partition. Run C13 gives 1.855% on ``VDD``, 1.966% on ``VSS``
-and 0.398% on ``VDDA`` at the top, and 2.272% and 2.361% of 3% for the two
-levels summed.
+block specification, section 7). Run R2 gives 0.417% on ``VDD`` and 0.395%
+on ``VSS`` in the partition (B9), and 1.854% on ``VDD``, 1.966% on ``VSS``
+and 0.398% on ``VDDA`` at the top (C16), and 2.271% and 2.361% of 3% for
+the two levels summed.
 
 4. Clocks
 =========
@@ -170,7 +170,7 @@ tree beside the track and result port registers. The link receiver launches
 they run whenever ``clk`` runs. The track and result budgets of section 5 are
 timed both against the mean ``clk`` arrival at the port registers and against
 the forwarded clock at its pin, so they hold for the chip against the
-forwarded clocks. Run C13 passes both in both modes.
+forwarded clocks. Run R2 passes both in both modes.
 
 5. Port budgets
 ===============
@@ -304,14 +304,14 @@ so shift is timed on the netlist with the shift constraints.
 The top's stream has the eight partition layouts merged in, and its
 hierarchy is listed beside it (``hierarchy.txt``). Neither the PLL nor the
 register files have a layout here, so their cells are empty in the streams
-of B8 and C13. In the top's hand-off stream they hold their LEF abstracts
+of B9 and C16. In the top's hand-off stream they hold their LEF abstracts
 (outline, pins and labels), and at chip level the PLL team's layout takes
 the place of the PLL's. The partition's own stream leaves the register-file
 cells empty. Both streams use a database unit of 0.25 nm. The partition's
 LEF blocks M1 to M6 over its outline and allows MX. Its Liberty views carry
 the scan input arcs, so the top can time its way to the partitions in shift,
-and they carry the routed tree's insertion delay (162, 118 and 94 ps at SS,
-TT and FF in run B8).
+and they carry the routed tree's insertion delay (161, 117 and 94 ps at SS,
+TT and FF in run R2).
 
 The other parts of the hand-off are given in the following table.
 
@@ -357,8 +357,8 @@ IR sources         the sign-off draws each partition's current at   top IR drop
                    its centre
 ================== ================================================ ===============================
 
-Run C13 gives 212.3 mW at TT for the block. Run B8 gives 25.5 mW for a
-partition, of which 23.8 mW is the memories' typical-only figure.
+Run R2 gives 212.3 mW at TT for the block and 25.5 mW for a partition, of
+which 23.8 mW is the memories' typical-only figure.
 
 9. Known weaknesses
 ===================
@@ -370,21 +370,24 @@ table. All but the Liberty views are described in the run records under
 ======= ===================================================== ==========================================
 Run     Weakness                                              Figure
 ======= ===================================================== ==========================================
-C13     Top IR drop above 90% of its 2% share, because each   section 3
+C16     Top IR drop above 90% of its 2% share, because each   section 3
         partition's current enters at its centre and the M8
         straps carry it up to 24 um to a bump column
-C13     Top hold repaired on placement wires, and the top's   +4.9 ps at FF on a spine shift path,
-        chain not reordered by clock leaf                     about 470 of 826 hold cells removable
-B8      Partition hold cells read more slack than their       334 of 435 estimated removable
-        delay on the extracted routes
-C13     ``ring_out`` in shift read from different reference   +99.3 ps at SS and +51.0 ps at FF between
+C16     Top hold cells on the PLL's ``lock`` output into its  25 of the top's 241 hold cells
+        synchronizer, which the constraints time as a
+        synchronous path from ``clk_ref``
+R2      Hold at FF with a few ps over the specification's     +4.2 ps partition, +7.1 ps top, +4.8 ps
+        8 ps uncertainty and 5% OCV                           flat (scan joints and track inputs)
+C16     Top ``clk_ring`` lag behind ``clk`` at the edge of    64 to 80 ps at SS, 28 to 43 ps at FF
+        the 0 to 80 ps window at one partition in shift
+C16     ``ring_out`` in shift read from different reference   +109.1 ps at SS and +57.0 ps at FF between
         registers by the flow and the sign-off                the readings, 1.5 ns of slack or more
-C13     Top Liberty views relate the main clock's arcs to     the views of every layout, C13's included
+C16     Top Liberty views relate the main clock's arcs to     the views of every layout, C16's included
         ``clk_ref`` and carry no multiplication by 27
-R1      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
+R2      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
                                                               in the partition, seeds 11 and 23 as
                                                               well at each level
-C12, B8 Sign-off rtl check rests some compare points on       531 of 8,922 at the top, 369 of 12,674
+R2      Sign-off rtl check rests some compare points on       534 of 8,922 at the top, 369 of 12,674
         random cycles                                         in the partition
 ======= ===================================================== ==========================================
 

@@ -1,26 +1,30 @@
 ==============================
-Ushba-PVF release 1.0
+Ushba-PVF release 1.1
 ==============================
 
 .. ===========================================================================
-.. release.rst  release 1.0 contents, figures and open items
+.. release.rst  release 1.1 contents, figures and open items
 .. ===========================================================================
 
 1. Release
 ==========
 
-Release 1.0 hands the routed block to chip integration. It is commit
-b992e89, and its figures come from run R1, which was made from a
-clean checkout of that commit with an empty build folder:
+Release 1.1 hands the routed block to chip integration in place of release
+1.0. It is commit b056c0e, and its figures come from run R2
+(``runs/release_r2.rst``):
 
-#. ``make signoff SIGNOFF_ARGS=--record``, which rebuilds both levels from
-   the RTL to GDS, runs the sign-off of the partition and of the top with
-   its eight partitions, records their figures and runs the project's own
-   checks,
-#. ``make release``, the sign-off's release bars on both levels,
+#. ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+   577740e with an empty build folder, which rebuilt both levels from the
+   RTL to GDS, ran the sign-off of the partition and of the top with its
+   eight partitions, recorded their figures and ran the project's own
+   checks;
+#. ``make release``, the sign-off's release bars on both levels, in the
+   same checkout and build folder brought to commit b056c0e, which adds
+   only the records of the first step (``runs/``, the README and the
+   pictures) and changes no input of the flow;
 #. ``make handoff``, which collects the views.
 
-The verdicts of run R1 are given in the following table.
+The verdicts of run R2 are given in the following table.
 
 =========================== ============================== ===============
 Step                        ``pvf_sector``                 ``pvf_top``
@@ -33,6 +37,15 @@ Hand-off                    --                             43 files, no
 =========================== ============================== ===============
 
 The sign-off's pending list is empty, so nothing is open at either level.
+
+Release 1.0 (commit b992e89, run R1) had the same RTL, constraints and
+floorplans. Release 1.1 changes the flow's hold repair and the top's clock
+stages: every hold repair pads only the ends that miss its margin, the top
+repairs hold on global routes in one session a corner and mode, its scan
+chain is reordered by clock leaf after the tree, and its ring tree delay is
+measured against the specification's window. The block keeps 66 hold cells
+a partition and 241 at the top, against 435 and 826 in release 1.0
+(``runs/hold_cells.rst``, section 4).
 
 2. Hand-off contents
 ====================
@@ -60,11 +73,11 @@ Folder          Contents
 =============== ==============================================================
 
 The top's GDS holds the cell hierarchy that follows (``hierarchy.txt`` of
-run R1).
+run R2).
 
 ::
 
-    top cell pvf_top, bounding box (0,0;424.494,219.24) um, 244 cells
+    top cell pvf_top, bounding box (0,0;424.494,219.24) um, 255 cells
 
     cell                                 placed  content
     pvf_sector                                8  layout, 189 child cells
@@ -72,7 +85,7 @@ run R1).
       pvf_sector/fakeregfile_128x64             1  abstract from LEF
       pvf_sector/fakeregfile_64x64              2  abstract from LEF
 
-    other cells placed in the top: 208
+    other cells placed in the top: 225
     abstracts filled from LEF: fakeregfile_128x64 fakeregfile_64x64 pvf_pll
     cells without layout: none
 
@@ -81,29 +94,31 @@ run R1).
 3. Figures
 ==========
 
-The main figures of run R1 are given in the following table. Timing is
+The main figures of run R2 are given in the following table. Timing is
 the sign-off's, at SS for setup and at FF for hold, with 5% OCV and the
 specification's uncertainty, and TNS is 0 throughout.
 
 ============================== ============================ ============================
 Figure                         ``pvf_sector``               ``pvf_top``
 ============================== ============================ ============================
-Setup, ``func``                +65.9 ps                     +39.3 ps
-Setup, ``shift``               +1174.2 ps                   +809.6 ps
-Hold at FF, both modes         +8.8 ps                      +4.9 ps
-IR drop                        0.417% ``VDD``,              1.855% ``VDD``, 1.966%
+Setup, ``func``                +65.8 ps                     +46.3 ps
+Setup, ``shift``               +1317.1 ps                   +562.9 ps
+Hold at FF, both modes         +4.2 ps                      +7.1 ps
+Hold at SS, both modes         +24.9 ps                     +22.0 ps
+IR drop                        0.417% ``VDD``,              1.854% ``VDD``, 1.966%
                                0.395% ``VSS`` (limit 1%)    ``VSS``, 0.398% ``VDDA``
                                                             (limits 2%)
-Power at TT, workload          25.53 mW                     212.31 mW for the block
-Placed cells                   16,001                       19,073, 147,081 on the die
+Power at TT, workload          25.53 mW                     212.29 mW for the block
+Placed cells                   15,632                       17,813, 142,869 on the die
+Hold cells                     66                           241
 Die                            96.120 x 74.520 um           424.494 x 219.240 um
-Routed utilization             50.5% (target 52%)           --
+Routed utilization             50.2% (target 52%)           --
 DRC                            no judged marker             no judged marker
 LVS                            pass                         pass, ``VDDA`` separate
 ============================== ============================ ============================
 
-Flat timing across both levels (own check) reads setup +32.2 ps at SS and
-hold +9.4 ps at FF. The IR drop of both levels summed is 2.272% on ``VDD``
+Flat timing across both levels (own check) reads setup +40.6 ps at SS and
+hold +4.8 ps at FF. The IR drop of both levels summed is 2.271% on ``VDD``
 and 2.361% on ``VSS`` against 3%. The testbench on the RTL measures 486
 clocks an event, 94 clocks to the vertex word and 300 clocks to the last
 result.
@@ -130,16 +145,18 @@ run that shows it.
 ======================================================= ================= ========
 Weakness                                                Figure            Run
 ======================================================= ================= ========
-Top IR drop above 90% of the 2% share: each             1.966% ``VSS``,   R1, C13
-partition's current enters at its centre, and the M8    1.855% ``VDD``
+Top IR drop above 90% of the 2% share: each             1.966% ``VSS``,   R2, C16
+partition's current enters at its centre, and the M8    1.854% ``VDD``
 straps carry it up to 24 um to a bump column
-Top hold repaired on placement wires, scan chain        826 hold cells,   R1, C13
-stitched by location before the tree                    +4.9 ps at FF
-Partition hold cells with more slack than their delay   about 330 of 435  R1, B8
-on the extracted routes
-Top Liberty views relate the main clock's arcs to       --                R1
+Hold at FF a few ps over the 8 ps uncertainty and 5%    +4.2, +7.1 and    R2
+OCV, on scan joints between leaves and track inputs     +4.8 ps (flat)
+Top hold cells on the PLL's ``lock`` into its           25 of 241         R2, C16
+synchronizer, timed as synchronous from ``clk_ref``
+``clk_ring`` lag behind ``clk`` in shift at the         64 to 80 ps at    R2, C16
+window's edge at one partition                          SS
+Top Liberty views relate the main clock's arcs to       --                R2
 ``clk_ref`` and carry no multiplication by 27
-DRC deck on a sample of windows in each draw            three draws a     R1
+DRC deck on a sample of windows in each draw            three draws a     R2
                                                         level
-Hand-off SDC resolved at SS only                        --                R1
+Hand-off SDC resolved at SS only                        --                R2
 ======================================================= ================= ========

@@ -1,9 +1,9 @@
 ==============================
-Run R2
+Release run R2
 ==============================
 
 .. ===========================================================================
-.. release_r2.rst  whole sign-off of both levels from a clean checkout, R2
+.. release_r2.rst  release 1.1 run: sign-off from a clean checkout, release bars
 .. ===========================================================================
 
 1. Run
@@ -13,17 +13,23 @@ R2 signs off the layouts that follow from hold repair padding only the ends
 that miss its margin, the top's hold stages on global routes, its scan
 chain reordered by clock leaf and its measured ring tree delay
 (``runs/hold_cells.rst``, section 4; ``runs/top_backend.rst``, section 5).
-It was made on a clean checkout of commit 577740e with an empty build
-folder, 8 sign-off jobs and the flow at 4 threads:
+It is the release run of release 1.1. The sign-off was made on a clean
+checkout of commit 577740e with an empty build folder, 8 sign-off jobs and
+the flow at 4 threads; the release bars and the hand-off followed in the
+same checkout and build folder brought to commit b056c0e, which adds only
+the records of the first step and changes no input of the flow:
 
-=============================================== ========= =====================================
-Step                                            Time      Result
-=============================================== ========= =====================================
-``make signoff SIGNOFF_ARGS=--record``          96 min    SIGNOFF PASS at both levels, every
-                                                          own check passes
-=============================================== ========= =====================================
+================================================= ========= =====================================
+Step                                              Time      Result
+================================================= ========= =====================================
+``make signoff SIGNOFF_ARGS=--record``            96 min    SIGNOFF PASS at both levels, every
+                                                            own check passes
+``make -j2 release SIGNOFF_JOBS=6``, b056c0e      83 min    SIGNOFF PASS at both levels
+``make handoff HANDOFF_RUN=R2``, b056c0e          2 min     43 files, manifest and hierarchy
+                                                            listing pass
+================================================= ========= =====================================
 
-The step rebuilt both levels from the RTL: synthesis and the flow to GDS
+The first step rebuilt both levels from the RTL: synthesis and the flow to GDS
 of each level, the partition's sign-off, the top's sign-off (the drc check
 last) and the project's own checks. The record wrote the new figures to
 ``runs/signoff.csv``. Two DRC draws of the top's windows ran beside it on
@@ -36,13 +42,15 @@ made, so the DRC draws and the hold-cell counts made there hold for R2.
 2. Verdicts
 ===========
 
-The sign-off's verdict lines of R2 are in ``runs/reports/signoff_r2.txt``.
+The sign-off's verdict lines of R2 are in ``runs/reports/signoff_r2.txt``,
+those of the release bars in ``runs/reports/release_r2.txt``.
 
 ============================= ================================ ================================
 Check                         ``pvf_sector``                   ``pvf_top``
 ============================= ================================ ================================
 Whole run, recorded           SIGNOFF PASS, 28 passed          SIGNOFF PASS, 29 passed (goals,
                                                                levels among them)
+Release bars                  SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
 Not applicable                frozen, antenna, rebuilt,        frozen, antenna, rebuilt, faults,
                               levels, faults, record           record
 Pending rows                  none                             none
@@ -91,6 +99,11 @@ and padded for hold, with over half a nanosecond of slack. Hold at FF
 fell at the partition from +8.8 to +4.2 ps because the repair no longer
 adds slack that is not asked for (``runs/hold_cells.rst``, section 4).
 
+The hand-off (``build/handoff``) holds 43 files; its manifest names commit
+b056c0e and run R2. The top's GDS lists 255 cells: the eight partition
+layouts (189 child cells each), the PLL and the register files as LEF
+abstracts, and no cell without layout.
+
 4. DRC draws beyond the default
 ===============================
 
@@ -105,15 +118,16 @@ pvf_sector  default 36 of 80          0               13,838 in 12 rules
 pvf_sector  11      36 of 80          0               14,200 in 12 rules
 pvf_sector  23      36 of 80          0               14,519 in 11 rules
 pvf_top     default 190 of 946        0               219,578 in 14 rules
+pvf_top     11      190 of 946        0               220,522 in 14 rules
+pvf_top     23      190 of 946        0               220,327 in 14 rules
 =========== ======= ================= =============== ================================
 
-Draws of the top with seeds 11 and 23 on the same layout were still running
-when this record was written.
+The two draws of the top ran beside R2's sign-off and release bars, and
+took 131 minutes each.
 
 5. Not met or not checked
 =========================
 
 The top's IR drop stays above 90% of its 2% share on both rails
-(``runs/top_backend.rst``). The sign-off's release bars were not run on
-R2, and no hand-off was built from it. The DRC deck sees a sample of the
-windows in each draw.
+(``runs/top_backend.rst``). The DRC deck sees a sample of the windows in
+each draw. The hand-off SDC is resolved at SS only, as in release 1.0.

@@ -33,5 +33,5 @@ C14,pvf_top,clock tree,pre-d8b8cdf,424.494x219.24,,,,,,,,,hold on global routes 
 B9,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,hold repair pads only ends that miss; 66 hold cells; signed off whole in R2; DRC seeds 11 and 23 judged no marker
 C15,pvf_top,flat timing,pre-d8b8cdf,424.494x219.24,+38.2,0,-11.9,,,,,,sign-off --only slack passes (hold +7.2 ps at FF); flat shift hold fails in the partitions: one fixed ring tree delay cell left clk_ring 11 to 27 ps behind clk at SS
 C16,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,ring lag measured (three cells; 64 to 80 ps at SS); 241 hold cells; chain by leaf; signed off whole in R2
-R2,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B9
-R2,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,make signoff --record from a clean checkout; SIGNOFF PASS; own checks pass; layout equal to C16; 96 min
+R2,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,release run of 1.1: make signoff --record from a clean checkout; SIGNOFF PASS; release bars PASS at b056c0e; layout equal to B9
+R2,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,release run of 1.1: SIGNOFF PASS; own checks pass; release bars PASS at b056c0e; hand-off 43 files; layout equal to C16; DRC seeds 11 and 23 judged no marker

@@ -291,10 +291,11 @@ Setup, func            +46.3 ps
 Setup, shift           +562.9 ps
 Hold, func and shift   +7.1 ps at FF, +22.0 ps at SS
 Router violations      0
-DRC                    0 judged markers on 190 of 946 windows
+DRC                    0 judged markers on 190 of 946 windows, and
+                       with seeds 11 and 23
 LVS                    pass
 Antenna                not applicable (no rules in the kit)
-IR drop                1.85% VDD, 1.97% VSS, 0.40% VDDA
+IR drop                1.854% VDD, 1.966% VSS, 0.398% VDDA
 Power                  212.3 mW at TT (memories typical only)
 Placed cells           17,813 at the top, 15,632 a partition
 Hold cells             241 at the top, 66 a partition

@@ -20,11 +20,12 @@ as is `doc/pictures/pvf_sector_final.png`, the routed partition).
 
 ## Targets and measured results
 
-Both levels are signed off at their targets in run R2: `make signoff
+Both levels are signed off at their targets in run R2, the release run of
+release 1.1: `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 577740e with an empty
 build folder gives SIGNOFF PASS for the partition and for the top with its
-eight partitions (the die-area goals among the checks), and the project's
-own checks pass. R2 rebuilt the layouts of runs B9 and C16 exactly
+eight partitions (the die-area goals among the checks), the project's own
+checks pass, and the sign-off's release bars pass at both levels. R2 rebuilt the layouts of runs B9 and C16 exactly
 (`runs/top_backend.rst`, section 5). The following table compares the
 targets with the measured figures, each with its run (see `runs/`) and the
 commit that the figures come from.
@@ -60,40 +61,39 @@ gives the counts. Power and IR figures rest on the memories' typical-only
 views and are estimates (212.3 mW at TT for the block in R2). The DRC deck
 runs on a sample of windows (36 of 80 in the partition, 190 of 946 in the
 top), as the sign-off draws them; two further draws at each level (seeds
-11 and 23) judged no marker on the layouts of R1, and on the partition of
-R2 (`runs/release.rst`, section 4; `runs/sector_backend.rst`).
+11 and 23) judged no marker on the layouts of R1 and of R2
+(`runs/release.rst` and `runs/release_r2.rst`, section 4).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b992e89, signed off in run R1 (`runs/release.rst`):
-`make signoff SIGNOFF_ARGS=--record`, `make release` and `make handoff`
-from a clean checkout. Both levels pass the whole sign-off and the release
-bars, every own check passes, and `signoff/pending` is empty. The hand-off
-folder (`build/handoff`, with its manifest) holds both levels' GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF and mode SDC, the PLL views, the
-partition budgets, flat timing and IR drop. `doc/release.rst` lists the
+Release 1.1 is commit b056c0e, signed off in run R2
+(`runs/release_r2.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 577740e, then `make release` and `make handoff` at b056c0e,
+which adds only R2's records. Both levels pass the whole sign-off and the
+release bars, every own check passes, and `signoff/pending` is empty. The
+hand-off folder (`build/handoff`, with its manifest) holds both levels' GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDC, the PLL views,
+the partition budgets, flat timing and IR drop. `doc/release.rst` lists the
 contents, figures, estimates and known weaknesses, and
 `doc/integration.rst` is written for the chip integrator.
 
-Open at the release, with their runs in `runs/`: the top's IR drop stays
-above 90% of its 2% share (`VSS` 1.966%, `VDD` 1.855%), because the
+Release 1.1 replaces release 1.0 (commit b992e89, run R1,
+`runs/release.rst`), which had the same RTL, constraints and floorplans:
+the flow's hold repair now pads only the ends that miss its margin (the
+repair's default also padded ends that met it), and the top repairs hold on
+global routes, one corner and mode a session, with its scan chain reordered
+by clock leaf and its ring tree delay measured against the specification's
+window (`runs/hold_cells.rst`, section 4; `runs/top_backend.rst`, section
+5). Open at the release, with their runs in `runs/`: the top's IR drop
+stays above 90% of its 2% share (`VSS` 1.966%, `VDD` 1.854%), because the
 sign-off draws each partition's current at its centre and the M8 straps
-carry it up to 24 um to the nearest bump column; the top still repairs hold
-on placement wires and its scan chain is not reordered by leaf, so its
-worst hold at FF is +4.9 ps on a spine shift path; about 330 of the
-partition's hold cells still read more slack than their delay on the
-extracted routes; the top's Liberty views relate the main clock's arcs to
-`clk_ref`. Power, IR drop and timing through the memories rest on the
-register files' typical-only views, and the PLL's views on its figures.
-
-Since release 1.0 the flow's hold repair pads only the ends that miss its
-margin (the repair's default also padded ends that met it), and the top
-repairs hold on global routes, one corner and mode a session, with its scan
-chain reordered by clock leaf and its ring tree delay measured against the
-specification's window (`runs/hold_cells.rst`, section 4;
-`runs/top_backend.rst`, section 5). The layouts changed; run R2 signs
-them off, and the release bars and the hand-off of release 1.0 describe
-release 1.0's layouts, not these.
+carry it up to 24 um to the nearest bump column; hold at FF keeps a few ps
+over the specification's uncertainty and OCV (+4.2 ps in the partition,
++7.1 ps at the top, +4.8 ps flat); 25 of the top's hold cells pad the PLL's
+`lock` into its synchronizer; the top's Liberty views relate the main
+clock's arcs to `clk_ref`. Power, IR drop and timing through the memories
+rest on the register files' typical-only views, and the PLL's views on its
+figures.
 
 ## State
 
@@ -104,8 +104,7 @@ setup WNS at SS within 11 ps; one setup WNS at FF differs by 31.2 ps, on a
 lockup latch with over 300 ps of slack (`runs/correlation.rst`, section 5).
 Both levels repair hold on global routes, with their scan chains reordered
 by clock leaf after the tree: 66 hold cells a partition and 241 at the top,
-against 435 and 826 at release 1.0. The top's IR drop stays above 90% of
-its 2% share (1.854% `VDD`, 1.966% `VSS`), for the reason given above.
+against 435 and 826 at release 1.0.
 
 ## Running
 
@@ -140,6 +139,6 @@ step that each one runs are given in `tools/README.rst`.
 - `doc/interface.rst`: ports, word formats, ring map and the outcomes where requests meet
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: release 1.0, its hand-off contents, figures, estimates and known weaknesses
+- `doc/release.rst`: release 1.1, its hand-off contents, figures, estimates and known weaknesses
 - `tb/README.rst`: the testbench's test plan
 - `runs/`: the run table and the records of the runs that decided something
