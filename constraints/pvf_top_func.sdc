@@ -135,10 +135,12 @@ set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 # PLL pins
 # ----------------------------------------------------------------------------
 
-# lock changes on a clk_ref edge, so its clk synchronizer is timed as usual.
-# The ring-domain synchronizer is bounded by one ring period, with hold cut.
-set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_ring]
+# The lock detector gives lock no timing to clk_out, so lock is treated as an
+# asynchronous level. Its delay to each synchronizer's first stage is bounded
+# by one period of that domain, and hold is cut, as for the resets.
+set_max_delay 924   -ignore_clock_latency -through [get_pins u_pll/lock] -to [get_clocks clk]
+set_max_delay 20000 -ignore_clock_latency -through [get_pins u_pll/lock] -to [get_clocks clk_ring]
+set_false_path -hold -through [get_pins u_pll/lock]
 
 # The PLL samples its settings on clk_ref, and they change only while the
 # core is held in reset. The crossing is bounded by one reference period,

@@ -228,6 +228,13 @@ Clock        Source                               Period      Mode     Reaches
 Two clock muxes at the top select ``clk_scan`` for both ``clk`` and
 ``clk_ring`` when ``test_mode`` is 1, so the PLL is bypassed in shift.
 
+The PLL's ``lock`` output comes from its lock detector and has no timing to
+``clk_out``, so it is treated as an asynchronous level. The core and ring
+domains each take it through a two-stage synchronizer whose first stage is
+its only reader. The delay from ``u_pll/lock`` to that first stage is bounded
+by one period of the capturing clock (924 ps for ``clk``, 20 ns for
+``clk_ring``), and hold is not checked on it, as for the reset ports.
+
 4.2 Resets
 ----------
 
