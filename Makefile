@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 .SUFFIXES:
 
 BUILD        ?= build
-THREADS      ?= 4
+THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
 include flow/common/platform.mk

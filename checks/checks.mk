@@ -68,7 +68,7 @@ top_lefs    = $(MACRO_LEFS) $(abspath $(PLL_VIEWS)/pvf_pll.lef $(TOP_SECTOR_LEF)
 sector_lib  = $(abspath $(dir $(TOP_SECTOR_LIB))pvf_sector_$(1).lib)
 
 .PHONY: scan-shift-sector scan-shift-top reset-x-sector reset-x-top flat-timing \
-        pll-keepout ir-levels floorplan-targets clock-tree signoff-checks
+        pll-keepout lock-readers ir-levels floorplan-targets clock-tree signoff-checks
 
 # ----------------------------------------------------------------------------
 # Placement parasitics
@@ -214,6 +214,15 @@ pll-keepout:
 	  $(call layout,checks/pll_keepout.tcl,$(CHECKS_DIR)/pll_keepout.log) ; status=$$?; \
 	  grep '^PASS\|^FAIL\|^NOTE' $(CHECKS_DIR)/pll_keepout.log; exit $$status
 
+# Hold repair may pad the lock flag's net, but nothing may read it beyond the
+# first stage of its two synchronizers.
+lock-readers:
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_views) MACRO_LEFS='$(top_lefs)' NETLIST=$(abspath $(CHECK_TOP_NETLIST)) \
+	  CORNER_LIBS='$(call corner_libs,ss) $(call sector_lib,ss)' \
+	  $(call layout,checks/lock_readers.tcl,$(CHECKS_DIR)/lock_readers.log) ; status=$$?; \
+	  grep '^PASS\|^FAIL\|^NOTE' $(CHECKS_DIR)/lock_readers.log; exit $$status
+
 ir-levels:
 	python3 checks/ir_levels.py --top-report $(CHECK_TOP_REPORT) --top-layout $(CHECK_TOP_DEF) \
 	  --sector-report $(CHECK_SECTOR_REPORT) --sector-layout $(CHECK_SECTOR_DEF)
@@ -276,7 +285,7 @@ clock-tree-run:
 # ----------------------------------------------------------------------------
 
 CHECK_ORDER := scan-shift-sector scan-shift-top reset-x-sector reset-x-top flat-timing \
-               pll-keepout ir-levels floorplan-targets clock-tree
+               pll-keepout lock-readers ir-levels floorplan-targets clock-tree
 
 # Every check runs, and the target fails if any check failed.
 signoff-checks:
@@ -313,7 +322,7 @@ define fault
 endef
 
 FAULT_NAMES := scan-enable scan-link x-source fast-clock halo-cell wire-over vdda-tie \
-               ir-missing ir-over channel aspect slvt clock-slew
+               lock-reader ir-missing ir-over utilization channel aspect slvt clock-slew ring-lag
 
 .PHONY: checks-faults $(addprefix fault-,$(FAULT_NAMES))
 checks-faults:
@@ -354,6 +363,10 @@ fault-vdda-tie:
 	$(call fault,vdda-tie,$(FAULT) vdda-tie $(CHECK_TOP_DEF) $(FAULTS)/vdda-tie/pvf_top.def,\
 	  pll-keepout CHECK_TOP_ODB=$(FAULTS)/vdda-tie/pvf_top.def,^FAIL  u_pll/VDDA is on VDDA)
 
+fault-lock-reader:
+	$(call fault,lock-reader,$(FAULT) lock-reader $(CHECK_TOP_NETLIST) $(FAULTS)/lock-reader/pvf_top.v,\
+	  lock-readers CHECK_TOP_NETLIST=$(FAULTS)/lock-reader/pvf_top.v,^FAIL  no other reader of lock)
+
 # $(call ir_fault,fault,case)
 ir_fault = $(FAULT) ir-reports $(CHECK_TOP_DEF) $(CHECK_SECTOR_DEF) \
   $(FAULTS)/$(1)/top.json $(FAULTS)/$(1)/sector.json $(2)
@@ -364,6 +377,10 @@ fault-ir-missing:
 
 fault-ir-over:
 	$(call fault,ir-over,$(call ir_fault,ir-over,over),$(call ir_reports,ir-over),^FAIL  VDD: top 2.200)
+
+fault-utilization:
+	$(call fault,utilization,$(FAULT) utilization $(CHECK_SECTOR_DEF) $(FAULTS)/utilization/pvf_sector.def,\
+	  floorplan-targets CHECK_SECTOR_ODB=$(FAULTS)/utilization/pvf_sector.def,^FAIL  utilization of cells)
 
 fault-channel:
 	$(call fault,channel,$(FAULT) channel $(CHECK_TOP_DEF) $(FAULTS)/channel/pvf_top.def,\
@@ -381,3 +398,8 @@ fault-clock-slew:
 	$(call fault,clock-slew,$(FAULT) clock-slew $(SECTOR_FUNC_SDC) 20 $(FAULTS)/clock-slew/pvf_sector_func.sdc,\
 	  clock-tree CLOCK_LEVELS=sector CHECK_MODES=func CHECK_CORNERS=ss \
 	  SECTOR_SDC_func=$(FAULTS)/clock-slew/pvf_sector_func.sdc,over the limit of 20 ps)
+
+fault-ring-lag:
+	$(call fault,ring-lag,$(FAULT) ring-lag $(CHECK_TOP_NETLIST) $(TOP_SHIFT_SDC) 100 $(FAULTS)/ring-lag/pvf_top_shift.sdc,\
+	  clock-tree CLOCK_LEVELS=top CHECK_MODES=shift CHECK_CORNERS=ss \
+	  TOP_SDC_shift=$(FAULTS)/ring-lag/pvf_top_shift.sdc,^FAIL  clk_ring lags clk)

@@ -111,6 +111,34 @@ if {$level eq "pvf_sector" && [dict exists $mean_arrival clk] && [dict exists $v
 }
 
 # ----------------------------------------------------------------------------
+# Ring clock lag
+# ----------------------------------------------------------------------------
+
+# In shift, clk_ring must reach every partition 0 to 80 ps after clk, and
+# the layout keeps 5 ps from each end. The arrival is the mean of the early
+# and late rising arrivals.
+set lag_low  5.0
+set lag_high 75.0
+if {$level eq "pvf_top" && $mode eq "shift"} {
+    proc mean_rise {pin} {
+        expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+    }
+    set lags {}
+    foreach pin [get_pins -quiet u_sector_*/clk_ring] {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        lappend lags [list $inst [expr {[mean_rise $pin] - [mean_rise [get_pins $inst/clk]]}]]
+    }
+    set lags [lsort -real -index 1 $lags]
+    set outside [lmap entry $lags {
+        expr {[lindex $entry 1] < $lag_low || [lindex $entry 1] > $lag_high ? [lindex $entry 0] : [continue]}
+    }]
+    result [expr {[llength $lags] == 8 && [llength $outside] == 0}] [format \
+        "clk_ring lags clk by %.1f ps (%s) to %.1f ps (%s) at %d partitions, %d outside %.0f to %.0f ps" \
+        [lindex $lags 0 1] [lindex $lags 0 0] [lindex $lags end 1] [lindex $lags end 0] \
+        [llength $lags] [llength $outside] $lag_low $lag_high]
+}
+
+# ----------------------------------------------------------------------------
 # Slew on the clock tree
 # ----------------------------------------------------------------------------
 

@@ -37,7 +37,7 @@ proc um {value} {
 #   name                 value
 set limits {
     utilization_pct       52.0
-    utilization_tolerance 3.0
+    utilization_tolerance 1.0
     channel_um            12.0
     aspect                2.0
     aspect_tolerance      0.2

@@ -133,6 +133,19 @@ def vdda_tie(options):
     print("u_pll/VDDA moved onto VDD")
 
 
+def utilization(options):
+    text = read(options.layout)
+    rows = re.findall(r"\nROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", text)
+    if not rows:
+        raise SystemExit("no rows in the layout")
+    site, x, y, count, step = max(rows, key=lambda row: int(row[2]))
+    top = int(y) + 20 * 270
+    row = f"\nROW ROW_fault {site} {x} {top} N DO {count} BY 1 STEP {step} 0 ;"
+    index = text.index("\nROW ")
+    write(options.out, text[:index] + row + text[index:])
+    print(f"a row added 20 rows above the top row, at y {top / UM:.3f} um")
+
+
 def channel(options):
     text = read(options.layout)
     pattern = re.compile(r"(- u_sector_1 pvf_sector \+ \w+ \( )(-?\d+)( -?\d+ \))")
@@ -163,9 +176,43 @@ def slvt(options):
     print(f"every second of {count[0]} cells swapped to SLVT")
 
 
+def net_of(text, instance, pin):
+    start, end = instance_span(text, instance)
+    match = re.search(r"\." + pin + r"\((\\\S+ |[^()\s]+)\)", text[start:end])
+    if not match:
+        raise SystemExit(f"{instance} has no {pin} connection")
+    return match.group(1).strip()
+
+
+def lock_reader(options):
+    text = read(options.netlist)
+    net = net_of(text, "u_pll", "lock")
+    added = (f"  wire lock_spare_net;\n  wire lock_spare_out;\n"
+             f"  BUFx2_ASAP7_75t_R lock_spare_buffer (.A({net}), .Y(lock_spare_net));\n"
+             f"  INVx1_ASAP7_75t_R lock_spare_gate (.A(lock_spare_net), .Y(lock_spare_out));\n")
+    index = text.rindex("endmodule")
+    write(options.out, text[:index] + added + text[index:])
+    print(f"a buffer and an inverter added on the lock net {net}")
+
+
 # ----------------------------------------------------------------------------
 # Constraints and reports
 # ----------------------------------------------------------------------------
+
+def ring_lag(options):
+    netlist = read(options.netlist)
+    net = net_of(netlist, "u_sector_0", "clk_ring")
+    pattern = re.compile(r"\n\s*\w+\s+(\\\S+ |\S+)\s*\(([^;]*?)\.Y\(" + re.escape(net) + r"\s*\)", re.S)
+    match = pattern.search(netlist)
+    if not match or ".A(" not in match.group(2):
+        raise SystemExit(f"no buffer drives {net}")
+    driver = match.group(1).strip().lstrip("\\")
+    text = read(options.sdc)
+    text += (f"\nset_assigned_delay -cell -from [get_pins {{{driver}/A}}] "
+             f"-to [get_pins {{{driver}/Y}}] {options.delay}\n")
+    write(options.out, text)
+    print(f"{driver}, which drives u_sector_0/clk_ring, annotated with {options.delay} ps")
+
 
 def fast_clock(options):
     text = read(options.sdc)
@@ -213,6 +260,11 @@ def main():
         command.add_argument("out")
         command.set_defaults(function=function)
 
+    command = commands.add_parser("lock-reader")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command.set_defaults(function=lock_reader)
+
     command = commands.add_parser("x-source")
     command.add_argument("netlist")
     command.add_argument("port")
@@ -220,7 +272,8 @@ def main():
     command.set_defaults(function=x_source)
 
     for name, function in (("halo-cell", halo_cell), ("wire-over", wire_over), ("vdda-tie", vdda_tie),
-                           ("channel", channel), ("aspect", aspect), ("slvt", slvt)):
+                           ("utilization", utilization), ("channel", channel), ("aspect", aspect),
+                           ("slvt", slvt)):
         command = commands.add_parser(name)
         command.add_argument("layout")
         command.add_argument("out")
@@ -236,6 +289,13 @@ def main():
     command.add_argument("limit")
     command.add_argument("out")
     command.set_defaults(function=clock_slew)
+
+    command = commands.add_parser("ring-lag")
+    command.add_argument("netlist")
+    command.add_argument("sdc")
+    command.add_argument("delay")
+    command.add_argument("out")
+    command.set_defaults(function=ring_lag)
 
     command = commands.add_parser("ir-reports")
     command.add_argument("top_layout")

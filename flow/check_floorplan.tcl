@@ -37,7 +37,7 @@ proc um {value} {
 # ----------------------------------------------------------------------------
 
 set utilization_target    52.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set least_halo            2.0
 set chain_target          4
 set top_layer             M6
@@ -253,15 +253,22 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach layer_name {M7 M8 M9} {
-            if {[string first $layer_name [$wire getRawWireData]] >= 0} {
-                incr high_wires
-            }
-        }
+}
+
+# Signal wiring is read from the DEF's NETS section, since the database gives
+# no layer per segment of a routed net.
+set def_file [open $::env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+    } elseif {$in_nets} {
+        incr high_wires [regexp -all {(?:ROUTED|NEW)\s+M[789]\M} $line]
     }
 }
+close $def_file
 result [expr {$high_wires == 0}] "no wire above $top_layer ($high_wires found)"
 
 # ----------------------------------------------------------------------------

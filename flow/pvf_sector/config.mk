@@ -13,13 +13,13 @@ export SECTOR_SHIFT_SDC          ?= constraints/pvf_sector_shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die in um, on the site grid (0.054 x 0.270). The sizes are derived from
-# 52% utilization of cells, taps and macros: run B6 used 3,671 um2 of core
-# routed and 3,365 um2 at global placement, so a core of 6,799 um2 holds
-# the placed partition at about 49.5% and the routed one at about 54%,
-# both within 3 points of the target.
+# Die in um, on the site grid (0.054 x 0.270). The height is derived from
+# 52% utilization of cells, taps and macros in the final layout: run R2
+# used 3,413 um2 of a 6,799 um2 core routed (50.2%), so a core of 258 rows
+# (93.960 x 69.660 um) holds it at 52.1%. Global placement reads about one
+# point lower.
 export SECTOR_DIE_WIDTH          ?= 96.120
-export SECTOR_DIE_HEIGHT         ?= 74.52
+export SECTOR_DIE_HEIGHT         ?= 71.82
 export SECTOR_CORE_MARGIN        ?= 1.08
 export SECTOR_UTIL_TARGET        ?= 52
 

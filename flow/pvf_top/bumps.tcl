@@ -4,12 +4,14 @@
 
 # The array is centred on the PLL and fills the die up to a margin at the
 # edges. Columns alternate VDD and VSS from the west, so every M9 strap under
-# a column carries one net. The two sites over the PLL take VDDA, and the
+# a column carries one net, and each net has a column every two column
+# pitches. The two sites over the PLL take VDDA, and the
 # site west of them takes the clk_ref connection. Sites are counted from the
 # centre: column 0 is the first east of the PLL's centre, row 0 its row.
-set bump_pitch  $::env(TOP_BUMP_PITCH)
-set bump_pad    $::env(TOP_BUMP_PAD)
-set bump_margin $::env(TOP_BUMP_MARGIN)
+set bump_pitch_x $::env(TOP_BUMP_PITCH_X)
+set bump_pitch_y $::env(TOP_BUMP_PITCH_Y)
+set bump_pad     $::env(TOP_BUMP_PAD)
+set bump_margin  $::env(TOP_BUMP_MARGIN)
 
 # M9 may be at most 2 um wide, so each pad is drawn as parallel fingers
 # across its width, and the straps under a bump column are those fingers.
@@ -33,8 +35,8 @@ set bump_yc [expr {([$pll_box yMin] + [$pll_box yMax]) / 2.0 / $dbu}]
 
 set reach_x   [expr {min($bump_xc, $die_w - $bump_xc) - $bump_margin - $bump_pad / 2.0}]
 set reach_y   [expr {min($bump_yc, $die_h - $bump_yc) - $bump_margin - $bump_pad / 2.0}]
-set half_cols [expr {int(floor($reach_x / $bump_pitch + 0.5))}]
-set half_rows [expr {int(floor($reach_y / $bump_pitch))}]
+set half_cols [expr {int(floor($reach_x / $bump_pitch_x + 0.5))}]
+set half_rows [expr {int(floor($reach_y / $bump_pitch_y))}]
 set bump_cols [expr {2 * $half_cols}]
 set bump_rows [expr {2 * $half_rows + 1}]
 
@@ -48,8 +50,8 @@ for {set row [expr {-$half_rows}]} {$row <= $half_rows} {incr row} {
                 set net [lindex $site 2]
             }
         }
-        set x [expr {$bump_xc + ($col + 0.5) * $bump_pitch}]
-        set y [expr {$bump_yc + $row * $bump_pitch}]
+        set x [expr {$bump_xc + ($col + 0.5) * $bump_pitch_x}]
+        set y [expr {$bump_yc + $row * $bump_pitch_y}]
         lappend bumps [list [format "bump_%d_%02d" [expr {$row + $half_rows}] \
             [expr {$col + $half_cols}]] $net [format %.3f $x] [format %.3f $y]]
     }

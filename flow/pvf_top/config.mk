@@ -25,11 +25,14 @@ export TOP_TAP_DISTANCE     ?= 25
 # Bumps and power grid
 # ----------------------------------------------------------------------------
 
-export TOP_BUMP_PITCH       ?= 30.0
+export TOP_BUMP_PITCH_X     ?= 22.0
+export TOP_BUMP_PITCH_Y     ?= 30.0
 export TOP_BUMP_PAD         ?= 10.0
 export TOP_BUMP_FINGERS     ?= 3
 export TOP_BUMP_FINGER      ?= 2.0
 export TOP_BUMP_MARGIN      ?= 5.0
+export TOP_M8_WIDTH         ?= 1.5
+export TOP_M8_SPACING       ?= 1.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -63,13 +66,18 @@ export TOP_HOLD_MARGIN      ?= 5
 # the partition).
 export TOP_HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
-# In shift, the least lag of clk_ring behind clk at every partition's pins,
-# at SS on placement wires, and the most that the specification's window of
-# 0 to 80 ps allows; the delay cell at the root of the clk_ring tree that
-# is added until the least lag is reached.
-export TOP_RING_LAG_LOW     ?= 45
+# In shift, clk_ring must lag clk by 0 to 80 ps at every partition's pins.
+# Delay cells at the root of the clk_ring tree bring the least lag at SS on
+# placement wires to TOP_RING_LAG_LOW; cells in front of each partition's
+# clk_ring pin then bring every lag at SS on global routes to
+# TOP_RING_LAG_TARGET, and above TOP_RING_LAG_HIGH the flow stops. Global
+# routes read the lag about 15 ps longer than the routed layout, whose lag
+# the clock-tree check holds to 5 to 75 ps at SS and FF.
+export TOP_RING_LAG_LOW     ?= 0
+export TOP_RING_LAG_TARGET  ?= 50
 export TOP_RING_LAG_HIGH    ?= 80
 export TOP_RING_DELAY_CELL  ?= BUFx2_ASAP7_75t_R
+export TOP_RING_TRIM_CELL   ?= BUFx12f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing

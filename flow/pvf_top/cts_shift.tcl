@@ -64,9 +64,9 @@ estimate_parasitics -placement
 # by at least TOP_RING_LAG_LOW at this session's corner (SS), with the mean
 # of the early and late arrivals; more than TOP_RING_LAG_HIGH at any
 # partition stops the flow. They are added after the scan tree, which would
-# otherwise balance them away. A fixed count of one cell, used before, gave
-# from 11 to 27 ps (SS) on a layout whose trees came out faster, and flat
-# hold failed by 11.9 ps at FF.
+# otherwise balance them away. The lag of each partition is trimmed on
+# global routes afterwards (ring_lag.tcl), since placement wires read the
+# ring branches 20 to 30 ps short.
 set ring_net [[[$block findInst u_sector_0] findITerm clk_ring] getNet]
 while 1 {
     set driver ""

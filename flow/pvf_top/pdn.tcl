@@ -53,8 +53,11 @@ set m7_offset  1.000
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset $m7_offset -nets {VDD VSS}
 
-# The M8 pairs line up with the PLL's own M8 bars, VSS on VSS and VDD on
-# VDDA, so that the VSS straps can be joined across the PLL afterwards.
+# M8 carries each partition's current sideways to the M9 columns, so its
+# straps stand at the layer's pitch limit (1.5 um wide, 1.0 um apart, the
+# spacing of wide M8), VSS and VDD in turn. Every other VSS strap lines up
+# with one of the PLL's VSS bars, so that both can be joined across the halo
+# afterwards.
 proc bar_centres {pll net_name} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -69,28 +72,27 @@ proc bar_centres {pll net_name} {
     }
     lsort -real $ys
 }
-set vdda_bars [bar_centres $pll VDDA]
-set vss_bars  [bar_centres $pll VSS]
-set m8_pitch  [expr {[lindex $vdda_bars 1] - [lindex $vdda_bars 0]}]
-set m8_pair   [expr {[lindex $vss_bars 0] - [lindex $vdda_bars 0]}]
-set m8_width  2.000
-set m8_offset [expr {fmod([lindex $vdda_bars 0], $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pair - $m8_width}] \
-    -pitch $m8_pitch -offset $m8_offset -nets {VDD VSS}
+set vss_bars   [bar_centres $pll VSS]
+set m8_width   $::env(TOP_M8_WIDTH)
+set m8_spacing $::env(TOP_M8_SPACING)
+set m8_pitch   [expr {2 * ($m8_width + $m8_spacing)}]
+set m8_offset  [expr {fmod([lindex $vss_bars 0], $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+    -pitch $m8_pitch -offset $m8_offset -nets {VSS VDD}
 
 # The fingers of the pads run the height of the die as M9 straps under every
 # bump column. The fingers of a pad are one group of straps of its net,
 # because separate straps this close together are dropped by the grid
 # without a warning.
-set m9_vdd [expr {$bump_xc - ($bump_cols - 1) / 2.0 * $bump_pitch}]
-set m9_vss [expr {$m9_vdd + $bump_pitch}]
+set m9_vdd [expr {$bump_xc - ($bump_cols - 1) / 2.0 * $bump_pitch_x}]
+set m9_vss [expr {$m9_vdd + $bump_pitch_x}]
 set finger_gap [expr {$finger_pitch - $finger_width}]
 set first_finger [lindex $fingers 0]
 add_pdn_stripe -grid core -layer M9 -width $finger_width -spacing $finger_gap \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$m9_vdd + $first_finger}] \
+    -pitch [expr {2 * $bump_pitch_x}] -offset [expr {$m9_vdd + $first_finger}] \
     -nets [lrepeat $finger_count VDD]
 add_pdn_stripe -grid core -layer M9 -width $finger_width -spacing $finger_gap \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$m9_vss + $first_finger}] \
+    -pitch [expr {2 * $bump_pitch_x}] -offset [expr {$m9_vss + $first_finger}] \
     -nets [lrepeat $finger_count VSS]
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -117,8 +119,8 @@ add_pdn_connect -grid sector -layers {M6 M7} -cut_pitch 0.078
 set halo $::env(TOP_PLL_HALO)
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells {pvf_pll} \
     -halo [list $halo $halo $halo $halo]
-set vdda_x [expr {$bump_xc - $bump_pitch / 2.0 - $pll_x0}]
-add_pdn_stripe -grid pll -layer M9 -width $finger_width -spacing $finger_gap -pitch $bump_pitch \
+set vdda_x [expr {$bump_xc - $bump_pitch_x / 2.0 - $pll_x0}]
+add_pdn_stripe -grid pll -layer M9 -width $finger_width -spacing $finger_gap -pitch $bump_pitch_x \
     -offset [expr {$vdda_x + $first_finger}] -number_of_straps 2 -nets [lrepeat $finger_count VDDA]
 
 # M7 over the PLL carries VSS alone, on the tracks of the core's VSS straps

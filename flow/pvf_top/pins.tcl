@@ -26,7 +26,7 @@ lassign $clk_ref_site ref_x ref_y
 set best ""
 foreach track [[$block findTrackGrid $m7] getGridX] {
     set x [expr {$track / double($dbu)}]
-    if {abs($x - $ref_x) > $bump_pitch / 2.0} {
+    if {abs($x - $ref_x) > $bump_pitch_x / 2.0} {
         continue
     }
     set clear 1

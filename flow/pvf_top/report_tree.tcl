@@ -100,6 +100,31 @@ foreach name $tree_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Ring clock lag
+# ----------------------------------------------------------------------------
+
+# In shift both partition clock pins take clk_scan, and clk_ring must arrive
+# 0 to 80 ps after clk at every partition.
+if {$mode eq "shift"} {
+    set lags {}
+    foreach pin [get_pins -quiet u_sector_*/clk_ring] {
+        set inst [get_full_name [$pin instance]]
+        set ring_arrival [rise_arrival $pin]
+        set clk_arrival  [rise_arrival [get_pins $inst/clk]]
+        if {$ring_arrival ne "" && $clk_arrival ne ""} {
+            lappend lags [list $inst [expr {$ring_arrival - $clk_arrival}]]
+        }
+    }
+    set lags [lsort -real -index 1 $lags]
+    if {[llength $lags]} {
+        puts $report [format "%-14s %9.1f ps at %s to %.1f ps at %s" ring_lag \
+            [lindex $lags 0 1] [lindex $lags 0 0] [lindex $lags end 1] [lindex $lags end 0]]
+    } else {
+        puts $report [format "%-14s no arrival" ring_lag]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Forwarded clocks
 # ----------------------------------------------------------------------------
 

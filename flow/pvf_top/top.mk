@@ -123,8 +123,8 @@ endef
 # Clock trees
 # ----------------------------------------------------------------------------
 
-TOP_CTS_FILES  := $(TOP_COMMON) $(addprefix flow/pvf_top/,cts.tcl cts_shift.tcl hold.tcl report_modes.tcl \
-                    report_tree.tcl) flow/common/scan_restitch.tcl \
+TOP_CTS_FILES  := $(TOP_COMMON) $(addprefix flow/pvf_top/,cts.tcl cts_shift.tcl ring_lag.tcl hold.tcl \
+                    report_modes.tcl report_tree.tcl) flow/common/scan_restitch.tcl \
                     $(wildcard $(FLOW_HOOK_REPORT_PATHS) $(FLOW_HOOK_TOP_CTS))
 
 # $(call top_hold,SS|FF,ss|ff,mode,in,out): hold on global routes, one corner
@@ -137,11 +137,15 @@ endef
 $(STAMPS)/top_cts.sha: $(TOP_DIR)/4_place.def FORCE
 	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CTS_FILES),$(TOP_SETTINGS) $(LAYOUT_DONT_USE))
 
-# Trees and setup, then hold at FF and at SS in both modes on global routes
+# Trees and setup, the ring clock's lag at SS on global routes, then hold at
+# FF and at SS in both modes on global routes
 $(TOP_DIR)/5_cts.def: $(STAMPS)/top_cts.sha
 	@$(top_env) $(call layout,flow/pvf_top/cts.tcl,$(TOP_DIR)/logs/5_1_cts.log)
 	@$(top_env) $(call layout,flow/pvf_top/cts_shift.tcl,$(TOP_DIR)/logs/5_2_cts_shift.log)
-	$(call top_hold,FF,ff,func,5_2_cts_shift,5_3_hold)
+	@$(call top_corner_env,SS,ss) LAG_IN=5_2_cts_shift LAG_OUT=5_2_ring_lag \
+	  $(call layout,flow/pvf_top/ring_lag.tcl,$(TOP_DIR)/logs/5_2_ring_lag.log)
+	@grep -h '^ring tree\|^ring lag' $(TOP_DIR)/logs/5_2_cts_shift.log $(TOP_DIR)/logs/5_2_ring_lag.log
+	$(call top_hold,FF,ff,func,5_2_ring_lag,5_3_hold)
 	$(call top_hold,FF,ff,shift,5_3_hold,5_4_hold)
 	$(call top_hold,SS,ss,func,5_4_hold,5_5_hold)
 	$(call top_hold,SS,ss,shift,5_5_hold,5_cts)
