@@ -153,7 +153,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan ports: $buffered partition scan inputs buffered"
 
-repair_design
+# Both modes hold scan_en and test_mode constant, and the timer computes no
+# slew on a constant net, so the electrical repair never saw their trees (a
+# forwarded clock gate's SE pin read 333 ps in sign-off against 320). The
+# case analysis is lifted for this repair, with 10% of margin on slew since
+# the extracted wires read about 4% slower than placement wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 10
 global_connect
 detailed_placement
 check_placement
