@@ -18,11 +18,11 @@ Tracks enter on the west edge and results leave on the east edge. The
 configuration ring runs on a clock of its own, and scan shift bypasses the
 PLL.
 
-Both levels are signed off in run R2, the release run of release 1.1
-(commit b056c0e), which rebuilt the layouts of runs B9 (partition) and C16
-(top) exactly, so figures of those runs hold for the release. The hand-off
-views are built from R2, whose figures are given in the README and the
-release note. Every
+Both levels are signed off in run R3, the release run of release 1.2,
+which rebuilt the layouts of runs B10 (partition) and C19 (top) exactly, so
+figures of those runs hold for the release. The hand-off views are built
+from R3, whose figures are given in the README and the release note.
+Every
 other figure in these notes names the run that made it. Function, clocks
 and resets are specified in the Ushba-PVF block specification, and ports,
 word formats and the ring map in the Ushba-PVF interface and register map.
@@ -30,32 +30,32 @@ word formats and the ring map in the Ushba-PVF interface and register map.
 2. Outline
 ==========
 
-The block is a rectangle of 424.494 x 219.240 um with its origin at the
+The block is a rectangle of 424.494 x 213.840 um with its origin at the
 lower-left corner (0, 0). All views describe it in R0, and every position in
 these notes is in block coordinates in um. The spine runs west to east
-between y = 79.650 and 139.590 um and holds every signal port and the PLL.
+between y = 76.950 and 136.890 um and holds every signal port and the PLL.
 The instances stand as the following table gives, each origin being the
-lower-left corner of the placed outline (partition 96.120 x 74.520 um, PLL
-40 x 30 um) in the layout of run C16. Sector n + 4 lies below sector n.
+lower-left corner of the placed outline (partition 96.120 x 71.820 um, PLL
+40 x 30 um) in the layout of run C19. Sector n + 4 lies below sector n.
 
 ================================ ========== ============================== ===========
 Instances                        Cell       Origin (um)                    Orientation
 ================================ ========== ============================== ===========
 ``u_sector_0`` to ``u_sector_3`` pvf_sector x 5.040, 111.168, 217.248 and  R0
-                                            323.376, y 139.590
+                                            323.376, y 136.890
 ``u_sector_4`` to ``u_sector_7`` pvf_sector x as above, y 5.130            MX
-``u_pll``                        pvf_pll    x 192.256, y 94.500            R0
+``u_pll``                        pvf_pll    x 192.256, y 91.800            R0
 ================================ ========== ============================== ===========
 
 The partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
 only supplies. The PLL has a 5 um placement halo, and routing blockages on
-M1 to M6 cover it and its halo from (187.256, 89.500) to (237.256, 129.500).
-The PLL keep-out check passes on the C16 layout (run R2). The top's LEF blocks M1 to
+M1 to M6 cover it and its halo from (187.256, 86.800) to (237.256, 126.800).
+The PLL keep-out check passes on the C19 layout (run R3). The top's LEF blocks M1 to
 M9 over the whole die except the opening above ``clk_ref`` (section 4.2), so
 the chip routes nothing across the block.
 
 The signal ports stand on the west edge (x = 0) and the east edge
-(x = 424.494 um) between y = 81.708 and 137.580 um, on M4 and M6. The west
+(x = 424.494 um) between y = 78.992 and 134.800 um, on M4 and M6. The west
 edge takes every input but ``clk_ref`` (116) and ``clk_fwd_west``, and the
 east edge the other 102 outputs. Their order along the edge is the pin
 placer's, and the LEF gives each position.
@@ -69,36 +69,37 @@ placement with the pitch, pad and margin set in ``flow/pvf_top/config.mk``.
 It writes every bump by name, net and centre to the bump record
 ``build/pvf_top/bumps.tcl``, and the feed points of the drop analysis to
 ``build/pvf_top/power_sources.toml``, which ``make signoff-top`` holds equal
-to the sources of the top's sign-off configuration. The array of the C16
+to the sources of the top's sign-off configuration. The array of the C19
 layout is given in the following table.
 
 =============== =============================================================
 Item            Value
 =============== =============================================================
-Pitch           30.0 um in x and y
-Columns         14, c = 0 to 13, centre x = 17.256 + 30 c um
-Rows            7, r = 0 to 6, centre y = 19.500 + 30 r um
-Name            ``bump_r_cc`` (``bump_3_06`` is row 3, column 6)
+Pitch           22.0 um in x, 30.0 um in y
+Columns         18, c = 0 to 17, centre x = 25.256 + 22 c um
+Rows            7, r = 0 to 6, centre y = 16.800 + 30 r um
+Name            ``bump_r_cc`` (``bump_3_08`` is row 3, column 8)
 Pad             10 x 10 um on M9, three fingers of 2 um at x - 4, x and x + 4
 Nets            ``VDD`` in even columns, ``VSS`` in odd columns
-Count           48 ``VDD``, 47 ``VSS``, 2 ``VDDA``, 1 site for ``clk_ref``
+Count           62 ``VDD``, 61 ``VSS``, 2 ``VDDA``, 1 site for ``clk_ref``
 =============== =============================================================
 
-Row 3 passes through the PLL's centre (212.256, 109.500 um), and columns 6
-and 7 stand on either side of it. Three sites of that row differ from the
+Row 3 passes through the PLL's centre (212.256, 106.800 um), and columns 8
+and 9 stand on either side of it. Three sites of that row differ from the
 column rule, as the following table gives.
 
 ============= =========== ========= ========= ===============================
 Site          Net         x (um)    y (um)    Use
 ============= =========== ========= ========= ===============================
-``bump_3_05`` ``clk_ref`` 167.256   109.500   chip's ``clk_ref`` connection
-``bump_3_06`` ``VDDA``    197.256   109.500   PLL supply, over the PLL
-``bump_3_07`` ``VDDA``    227.256   109.500   PLL supply, over the PLL
+``bump_3_07`` ``clk_ref`` 179.256   106.800   chip's ``clk_ref`` connection
+``bump_3_08`` ``VDDA``    201.256   106.800   PLL supply, over the PLL
+``bump_3_09`` ``VDDA``    223.256   106.800   PLL supply, over the PLL
 ============= =========== ========= ========= ===============================
 
 The fingers of each ``VDD`` and ``VSS`` pad continue as M9 straps over the
-height of the die, so every M9 strap carries one net. M8 straps in pairs
-join them to the M7 straps, which land on the partitions' M6 supply pins in
+height of the die, so every M9 strap carries one net. M8 straps of 1.5 um,
+``VSS`` and ``VDD`` in turn every 2.5 um, join them to the M7 straps, which
+land on the partitions' M6 supply pins in
 both orientations. ``VDDA`` (0.7 V) runs from its two bumps on M9 straps of
 its own down to the PLL's three M8 bars, and no ``VDD`` metal passes over the
 PLL or its halo above M6. ``VDDA`` stays a separate net through LVS, and the
@@ -142,9 +143,9 @@ the forwarded clocks then copy ``clk_scan``.
 ---------------------------
 
 ``clk_ref`` enters as an M7 pin of 0.544 x 1.088 um centred at
-(167.248, 109.500), on the M7 track nearest the ``clk_ref`` site that clears
+(178.576, 106.800), on the M7 track nearest the ``clk_ref`` site that clears
 the M7 supply straps. The M8 and M9 mesh leaves a 14 x 14 um opening above
-it, from (160.256, 102.500) to (174.256, 116.500), which is the site's 10 um
+it, from (172.256, 99.800) to (186.256, 113.800), which is the site's 10 um
 pad with 2 um on every side. No supply strap enters the opening. The chip's
 bump connection lands there and must reach the pin with M9 and M8 shapes
 and vias inside the opening. The LEF keeps the opening and blocks M8
@@ -153,10 +154,13 @@ and M9 everywhere else over the die.
 The PLL multiplies ``clk_ref`` by ``pll_div`` and takes ``pll_div`` and
 ``pll_bw`` from the ring. Their defaults after both resets, 27 and 1, give
 1.082 GHz from the bunch clock. The PLL samples its settings on ``clk_ref``,
-and they change only while the core is held in reset. Its lock detector runs
-on ``clk_ref``, so its views time ``lock`` from ``clk_ref`` and check the
-settings against it. Inside the block the lock flag is synchronized into the
-core and ring domains, and the core reset is held while it is low. The lock
+and they change only while the core is held in reset, so its views check
+the settings against ``clk_ref``. The lock detector gives ``lock`` no timing
+to ``clk_out``, so the block takes it as an asynchronous level: a two-stage
+synchronizer in the core and in the ring domain, whose first stage is its
+only reader, with the delay to that stage bounded by one period of the
+capturing clock and hold not checked. The core reset is held while the
+synchronized flag is low. The lock
 time is a figure of the PLL team. The simulation model locks 16 reference
 periods after its settings last changed.
 

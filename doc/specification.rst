@@ -400,6 +400,14 @@ pins on M6, and the top joins them with M7 straps, which rise to an M8 and
 M9 mesh under the bumps. The PLL draws 3 mW on ``VDDA`` and each memory
 2 mW.
 
+The bump columns stand 22 um apart and alternate ``VDD`` and ``VSS``, so
+each net has a column every 44 um and no point of a partition lies more
+than 22 um from a column of either net. The rows stand 30 um apart. Each
+bump is a 10 um pad of three 2 um M9 fingers, and the fingers continue over
+the die height as the column's straps. M8 carries the current across to the
+columns on 1.5 um straps, ``VSS`` and ``VDD`` in turn every 2.5 um, the
+layer's width and spacing limits. The bump grid is centred on the PLL.
+
 The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is shared as 1% inside
 a partition and 2% at the top, because the drops of the two levels add.
 ``VDDA`` has 2% at the top. Drop is computed from the bump positions.
@@ -447,20 +455,20 @@ levels called for no further change, and the testbench covers every line and
 branch of it. A later change needs a reason from a report, a review or a
 failing test. The outlines at the freeze are given in the following table.
 
-=========== ================ ============= ========================================
-Outline     Width x height   Area          Basis
-=========== ================ ============= ========================================
-Partition   96.120 x 74.520  7,162.9 um2   52% utilization of cells, taps and
-                                           macros, between placement and routing
-Die         424.494 x 219.24 93,066.1 um2  four partitions, three 10 um channels,
-                                           a 59.94 um spine and 5 um edges
-=========== ================ ============= ========================================
+=========== ================= ============= ========================================
+Outline     Width x height    Area          Basis
+=========== ================= ============= ========================================
+Partition   96.120 x 71.820   6,903.3 um2   52% utilization of cells, taps and
+                                            macros in the final layout
+Die         424.494 x 213.840 90,773.8 um2  four partitions, three 10 um channels,
+                                            a 59.94 um spine and 5 um edges
+=========== ================= ============= ========================================
 
-Hold and tree repair added about 300 um2 of cells after placement in run
-B7, most of it hold buffers on scan paths and register inputs. With the scan
-chains reordered by clock leaf after the tree and hold repaired on the
-global routes at the sign-off's reading of the tables, run B8 has 435
-hold cells against 3,730 and 2,648 um2 of cells against 2,895. The core of 6,799 um2 holds
-the partition at 49.6% after placement and 50.5% after routing (run B8),
-both within 3 points of the target. The first outline, 94.176 x 72.90 um,
-was sized at placement and reached 56.4% routed (run B6).
+The partition outline was derived again for release 1.2 from the routed
+area of run R2, 3,413 um2 of cells, taps and macros with 66 hold cells. A
+core of 93.960 x 69.660 um (258 rows) holds the final layout at 52.1% and
+global placement at 51.2% (run B10). The outline before it, 96.120 x 74.520
+um, was sized while each partition still carried about 3,700 hold cells,
+and held the final layout of release 1.1 at 50.2%. The first outline,
+94.176 x 72.90 um, was sized at placement and reached 56.4% routed (run
+B6).

@@ -204,3 +204,38 @@ routes and 5.1 ps on its extraction; the sign-off reads 4.2 ps.
 Top: the same kind, scan joints where the reordered chain passes from one
 leaf to another, +7.1 to +9.8 ps on the ``clk`` tree and +14.5 to +21.2 ps
 in the ring segment (``runs/top_backend.rst``, section 5).
+
+5. Release 1.2 layouts (B10, C20)
+=================================
+
+The outline of B10, the die of C20 and the lock constraint changed the
+hold cells as the following table gives, at FF on the routed layouts of
+run R4 by the method of section 1, against B9 and C16 (run R2).
+
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+Class                    B9     of them B10    of them C16    of them C20    of them
+                                remov.         remov.         remov.         remov.
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+shift, across leaves     5      0       8      0       14     1       14     1
+shift, same leaf         0      0       0      0       0      0       0      0
+data                     25     0       29     0       144    49      166    86
+memory                   1      0       0      0       0      0       0      0
+other                    23     18      22     18      71     43      71     50
+boundary                 12     9       14     10      12     12      13     13
+enable                   0      0       0      0       0      0       0      0
+total                    66     27      73     28      241    105     264    150
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+
+The 25 cells on the PLL's ``lock`` are gone: the constraints take ``lock``
+as an asynchronous level (specification, section 4), and its net reaches
+the two first stages through one placement buffer (``lock-readers``
+check). The top's 71 cells in front of logic gates (class other) were 46
+in C16 without the lock, and its data paths took 166 (121 into ``clk``
+registers, 45 into ``clk_ring`` registers, against 97 and 47). The top's
+``clk`` tree of C20 has 165 leaf buffers against 114 in C16, built on the
+new die after a placement whose first setup repair saw 80 failing ends
+where C16's saw one. Which of the two raised the count was not traced.
+The estimate's 150 removable cells were not turned into an ECO. The
+partition has seven more cells than B9, most on data paths into
+``clk_ring`` registers for the shift window; its ring tree is about 35 ps
+deeper in B10.

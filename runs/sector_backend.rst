@@ -1,5 +1,5 @@
 =========================================
-Partition back end, runs B1 to B9
+Partition back end, runs B1 to B10
 =========================================
 
 .. ===========================================================================
@@ -25,6 +25,7 @@ B6    whole sign-off    +132.8 ps +13.2 ps  0         0     19,394 / 56.4%    PA
 B7    whole sign-off    +138.3 ps +10.8 ps  0         0     19,539 / 54.2%    PASS, new outline 96.12 x 74.52 um
 B8    whole sign-off    +65.9 ps  +8.8 ps   0         0     16,001 / 50.5%    PASS, hold on global routes, IR 0.42%
 B9    whole sign-off    +65.8 ps  +4.2 ps   0         0     15,632 / 50.2%    PASS (run R2), 66 hold cells
+B10   whole sign-off    +64.7 ps  +3.4 ps   0         0     15,624 / 52.1%    PASS (runs R3, R4), outline 96.12 x 71.82 um
 ===== ================= ========= ========= ========= ===== ================= ==========================================
 
 2. Cause and fix
@@ -148,6 +149,24 @@ each with its own ``--out``), 36 of 80 windows each: both passed with no
 judged marker (14,202 and 14,530 markers in rules that stock blocks break
 too, which the sign-off does not judge). The whole run's own draw passed
 as well.
+
+B10 takes the outline to the specification's 52% again. B9's final layout
+used 3,413 um2 of cells, taps and macros (50.2% of its 6,799 um2 core),
+because the outline had been sized while each partition carried about
+3,700 hold cells. The core is now 258 rows high (93.960 x 69.660 um,
+outline 96.120 x 71.820 um), and the width, pins, macro places, layers and
+budgets are unchanged. It reads 51.2% at global placement, 51.5% placed
+and 52.1% routed; the floorplan checks now hold it to 1 point (both failed
+on B9's 50.2%). Placement and global route were judged first: setup +28.0
+ps at SS on placement wires (B9: +27.8 ps), no overflow, +28.4 ps on the
+trial route. The sign-off of B10 (run R3, repeated in R4) gives setup
++64.7 ps at SS, hold +3.4 ps at FF (a register file write address,
+``u_ingress.in_ptr[0]``) and +23.5 ps at SS, IR drop 0.417% ``VDD`` and
+0.395% ``VSS``, 25.53 mW, and 73 hold cells (``runs/hold_cells.rst``,
+section 5). The ``clk_ring`` tree came out about 35 ps deeper (184 to 229
+ps at SS against 153 to 185 ps in B9), which the partition's views carry
+to the top. DRC draws with seeds 11 and 23 on B10 judged no marker
+(13,796 and 14,000 stock markers).
 
 3. Not met or not checked
 =========================

@@ -1,5 +1,5 @@
 ================================
-Top back end, runs C1 to C16
+Top back end, runs C1 to C20
 ================================
 
 .. ===========================================================================
@@ -44,6 +44,16 @@ C14   clock tree   1,708 hold   the repair pads ends that already meet its     `
 C15   flat timing  -11.9 ps     one fixed ring tree delay cell: ``clk_ring``   delay cells added until ``clk_ring`` lags by
                                 lagged ``clk`` by 11 to 27 ps at SS            45 ps at SS, 80 ps a hard stop
 C16   sign-off     +46.3 ps     --                                             -- (run R2)
+C17   route        85.0 ps lag  new die and bumps; placement wires read the    a session at SS on global routes trims each
+      (shift, SS)               ring branches 20 to 30 ps short: routed lag    partition's ``clk_ring`` pin (``ring_lag.tcl``)
+                                59.5 to 85.0 ps at SS
+C18   route        11.9 ps lag  trim to 40 ps on global routes, which read     trim target 50 ps
+      (shift, FF)               the lag about 15 ps long: 21.3 to 38.2 ps at
+                                SS, 11.9 to 22.0 ps at FF
+C19   sign-off     333 ps slew  scan enable tree to the east forwarded         repair with the case analysis of ``scan_en``
+      (R3)                      clock's gate never repaired: no slew is        and ``test_mode`` lifted, 10% slew margin
+                                computed on a net held constant in both modes
+C20   sign-off     --           --                                             -- (run R4)
 ===== ============ ============ ============================================== =================================================
 
 2. Runs C1 to C5
@@ -311,13 +321,89 @@ the histogram sum and the score merge) and five in the ring segment on
 ``clk_ring`` (+14.5 to +21.2 ps). The flow read them at its 5 ps margin or
 more on global routes.
 
-6. Not met or not checked
+6. Runs C17 to C20: outline, die, bumps and ring lag
+=====================================================
+
+Release 1.2 takes the partition outline of B10 (96.120 x 71.820 um,
+``runs/sector_backend.rst``), which makes the die 424.494 x 213.840 um
+(aspect 1.99; was 219.240 high) with the same channels, edges and spine.
+The PLL stands at (192.256, 91.800).
+
+Bumps and grid. The IR drop of C16 came from the lateral path: each
+partition's current, drawn at its centre, runs along M8 (2 um straps, one
+pair every 10 um, 20% of the layer for each net) to the nearest M9 column
+of its net, which stood every 60 um (bump columns 30 um apart, alternating
+nets), so up to 30 um away from a point of a partition. The new plan puts
+the bump columns 22 um apart (rows stay 30 um), so each net has a column
+every 44 um and no point of a partition lies more than 22 um from one, and
+draws M8 as one set of 1.5 um straps at the layer's pitch limit, ``VSS``
+and ``VDD`` in turn every 2.5 um (30% of the layer for each net). Every
+other ``VSS`` strap lines up with a ``VSS`` bar of the PLL, so the bridges
+across its halo stay as before. A 20 um column pitch put a finger of the
+first column east of the PLL on its halo's edge, where it had no via
+(check_power_grid: unconnected ``VSS`` shape), so the pitch is 22 um.
+
+The second M8 pair tried in C13 was traced: the grid generator keeps only
+the first ``add_pdn_stripe`` on a layer in one grid and drops any later one
+without a message. Three trials on the new die showed it, a 1.0 um pair at
+1.0 um spacing, a 0.8 um pair at 1.1 um spacing and the two definitions in
+the other order; the set given first stood each time, and the second was
+absent from the DEF. The two M9 sets (``VDD`` and ``VSS`` columns) are not
+affected. The new M8 is therefore one definition.
+
+The drop was judged at the floorplan with the layout tool's own drop
+analysis on the floorplan DEF, with only the eight partitions' power
+(25.53 mW each at their centres, as the sign-off draws them) and the
+sign-off's feed points. On C16's grid it read 1.854% ``VDD`` and 1.971%
+``VSS``, as the sign-off did, and on the new grid 1.32% and 1.37%. With
+the partitions moved in x by -20 to +20 um in 5 um steps against the grid,
+which draws each partition's current at other points of its outline, the
+worst read 1.91% ``VDD`` and 2.03% ``VSS`` on C16's grid and 1.44% and
+1.43% on the new one. This estimate was made outside the flow, with a
+script that the repository does not keep, and is given as a judgement
+only. The sign-off's figures on C19 and C20 follow in the table below.
+The drop maps of the sign-off runs are
+``doc/pictures/pvf_top_ir_vdd_r2.png`` and ``pvf_top_ir_vss_r2.png``
+(run R2, C16) and ``..._r4.png`` (run R4, C20), drawn by ``make
+ir-map-top``, with each partition's outline at the drop of its one node.
+
+The lock. The constraints now take the PLL's ``lock`` as an asynchronous
+level into its two synchronizers (specification, section 4). The hold
+repair no longer pads it: the lock net reaches the first stages through
+one placement buffer (25 hold cells in C16), as the ``lock-readers`` check
+reads it from the netlist.
+
+Ring lag. C17 kept the delay cells at the ring tree's root (three
+``BUFx2``, least lag 3.7 ps on placement wires), but the routed lag read
+59.5 to 85.0 ps at SS, above the window at ``u_sector_5``: placement wires
+read the ring tree's branches to the partitions 20 to 30 ps short, and the
+branches differ by up to 25 ps. A session at SS on global routes
+(``flow/pvf_top/ring_lag.tcl``) now puts ``BUFx12f`` cells in front of
+each partition's ``clk_ring`` pin until its lag reaches
+``TOP_RING_LAG_TARGET`` (one ``BUFx2`` added 56 ps before a partition's
+pin, ``BUFx6f`` 28 ps, ``BUFx12f`` 22 ps). With 40 ps (C18) the routed lag
+was 21.3 to 38.2 ps at SS and 11.9 to 22.0 ps at FF, since global routes
+read it about 15 ps long; with 50 ps (C19 and C20) the routed lag is 40.5
+to 60.3 ps at SS and 20.8 to 33.3 ps at FF in C20. The final tree report
+gives it, and the ``clock-tree`` check holds it to 5 to 75 ps.
+
+Slew on the scan enable. Run R3 signed C19's partition off, but the top
+failed ``electrical``: the SE pin of the east forwarded clock's gate read
+333 ps at SS against 320 ps. Both modes hold ``scan_en`` constant, and the
+timer computes no slew on a constant net, so the flow's electrical repair
+never saw that net (one ``BUFx2`` driving 12 loads up to 207 um away; 509
+ps on placement wires with the case analysis lifted). The last repair of
+the tree stage now lifts the case analysis of ``scan_en`` and
+``test_mode``, estimates the wires again and repairs with 10% slew margin;
+the pin reads 64 ps on C20. Hold cells rose from 241 (C16) to 264 (C20),
+the lock's 25 gone, 22 more on data inputs and 25 more in front of other
+logic gates (``runs/hold_cells.rst``, section 5).
+
+7. Not met or not checked
 =========================
 
-At the top, 25 hold cells pad the PLL's ``lock`` output into its
-synchronizer's first stage, which the constraints time as a synchronous
-path from ``clk_ref``; no hold exception was made there. The top's
-IR drop stays above 90% of its share (C13, C16). The
+The top's IR drop stood above 90% of its share in C13 and C16; the new
+bump plan takes it to 1.32% ``VDD`` and 1.37% ``VSS`` (C19, run R3). The
 sign-off's rtl check rests 531 of 8,922 compare points of the top on random
 cycles (C12), and each draw of the DRC deck sees a fifth of the windows. Mutation leaves
 two survivors at the top, both described in the test plan (section 7).

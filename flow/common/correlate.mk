@@ -42,3 +42,17 @@ correlate: timing-summaries
 .PHONY: ir-map-sector
 ir-map-sector:
 	python3 flow/common/ir_map.py $(SECTOR_CORR_RUN) VDD 0.7 0.9 0.54 doc/pictures/pvf_sector_ir_vdd.png
+
+# The top's VDD and VSS drop maps from its whole sign-off run, each
+# partition's outline drawn at its one node (generated; the run that made
+# them is named in runs/top_backend.rst). IR_MAP_TAG names the files.
+TOP_IR_DEF  ?= $(TOP_DIR)/final.def
+TOP_IR_LEF  ?= $(TOP_SECTOR_LEF)
+IR_MAP_TAG  ?= final
+
+.PHONY: ir-map-top
+ir-map-top:
+	python3 flow/common/ir_map.py --def $(TOP_IR_DEF) --lef $(TOP_IR_LEF) $(TOP_CORR_RUN) \
+	  VDD 0.7 2.0 2.0 doc/pictures/pvf_top_ir_vdd_$(IR_MAP_TAG).png
+	python3 flow/common/ir_map.py --def $(TOP_IR_DEF) --lef $(TOP_IR_LEF) $(TOP_CORR_RUN) \
+	  VSS 0 2.0 2.0 doc/pictures/pvf_top_ir_vss_$(IR_MAP_TAG).png 0.7
