@@ -1,30 +1,30 @@
 ==============================
-Ushba-PVF release 1.1
+Ushba-PVF release 1.2
 ==============================
 
 .. ===========================================================================
-.. release.rst  release 1.1 contents, figures and open items
+.. release.rst  release 1.2 contents, figures and open items
 .. ===========================================================================
 
 1. Release
 ==========
 
-Release 1.1 hands the routed block to chip integration in place of release
-1.0. It is commit b056c0e, and its figures come from run R2
-(``runs/release_r2.rst``):
+Release 1.2 hands the routed block to chip integration in place of release
+1.1. It is commit d9755af, and its figures come from run R4
+(``runs/release_r4.rst``):
 
 #. ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
-   577740e with an empty build folder, which rebuilt both levels from the
+   7f3f70e with an empty build folder, which rebuilt both levels from the
    RTL to GDS, ran the sign-off of the partition and of the top with its
    eight partitions, recorded their figures and ran the project's own
    checks;
 #. ``make release``, the sign-off's release bars on both levels, in the
-   same checkout and build folder brought to commit b056c0e, which adds
-   only the records of the first step (``runs/``, the README and the
+   same checkout and build folder brought to commit d9755af, which adds
+   only the records of the first step (``runs/``, the documents and the
    pictures) and changes no input of the flow;
 #. ``make handoff``, which collects the views.
 
-The verdicts of run R2 are given in the following table.
+The verdicts of run R4 are given in the following table.
 
 =========================== ============================== ===============
 Step                        ``pvf_sector``                 ``pvf_top``
@@ -38,14 +38,24 @@ Hand-off                    --                             43 files, no
 
 The sign-off's pending list is empty, so nothing is open at either level.
 
-Release 1.0 (commit b992e89, run R1) had the same RTL, constraints and
-floorplans. Release 1.1 changes the flow's hold repair and the top's clock
-stages: every hold repair pads only the ends that miss its margin, the top
-repairs hold on global routes in one session a corner and mode, its scan
-chain is reordered by clock leaf after the tree, and its ring tree delay is
-measured against the specification's window. The block keeps 66 hold cells
-a partition and 241 at the top, against 435 and 826 in release 1.0
-(``runs/hold_cells.rst``, section 4).
+Release 1.1 (commit b056c0e, run R2) had the same RTL. Release 1.2 changes
+the floorplans, the power grid, one constraint and the top's clock stages:
+
+- the partition outline is 96.120 x 71.820 um (was 96.120 x 74.520),
+  derived again from the routed area of release 1.1, so the final layout
+  reads 52.1% utilization of cells, taps and macros (was 50.2%);
+- the die is 424.494 x 213.840 um (was 219.240 high), aspect 1.99, with the
+  same channels, edges and spine;
+- the bump columns stand 22 um apart (was 30 um), so each supply net has a
+  column every 44 um, and M8 is drawn at its pitch limit, 1.5 um straps of
+  ``VSS`` and ``VDD`` in turn every 2.5 um; the top's IR drop falls from
+  1.854% to 1.321% on ``VDD`` and from 1.966% to 1.370% on ``VSS``;
+- the PLL's ``lock`` is constrained as an asynchronous level into its two
+  synchronizers, which takes its 25 hold cells out;
+- the top trims the lag of ``clk_ring`` behind ``clk`` at each partition on
+  global routes (40.5 to 60.3 ps at SS, 20.8 to 33.3 ps at FF, inside the
+  0 to 80 ps window with more than 5 ps to each end), and repairs the scan
+  enable's buffer tree with its case analysis lifted.
 
 2. Hand-off contents
 ====================
@@ -73,19 +83,19 @@ Folder          Contents
 =============== ==============================================================
 
 The top's GDS holds the cell hierarchy that follows (``hierarchy.txt`` of
-run R2).
+run R4).
 
 ::
 
-    top cell pvf_top, bounding box (0,0;424.494,219.24) um, 255 cells
+    top cell pvf_top, bounding box (0,0;424.494,213.84) um, 256 cells
 
     cell                                 placed  content
-    pvf_sector                                8  layout, 189 child cells
+    pvf_sector                                8  layout, 195 child cells
     pvf_pll                                   1  abstract from LEF
       pvf_sector/fakeregfile_128x64             1  abstract from LEF
       pvf_sector/fakeregfile_64x64              2  abstract from LEF
 
-    other cells placed in the top: 225
+    other cells placed in the top: 217
     abstracts filled from LEF: fakeregfile_128x64 fakeregfile_64x64 pvf_pll
     cells without layout: none
 
@@ -94,32 +104,32 @@ run R2).
 3. Figures
 ==========
 
-The main figures of run R2 are given in the following table. Timing is
+The main figures of run R4 are given in the following table. Timing is
 the sign-off's, at SS for setup and at FF for hold, with 5% OCV and the
 specification's uncertainty, and TNS is 0 throughout.
 
 ============================== ============================ ============================
 Figure                         ``pvf_sector``               ``pvf_top``
 ============================== ============================ ============================
-Setup, ``func``                +65.8 ps                     +46.3 ps
-Setup, ``shift``               +1317.1 ps                   +562.9 ps
-Hold at FF, both modes         +4.2 ps                      +7.1 ps
-Hold at SS, both modes         +24.9 ps                     +22.0 ps
-IR drop                        0.417% ``VDD``,              1.854% ``VDD``, 1.966%
-                               0.395% ``VSS`` (limit 1%)    ``VSS``, 0.398% ``VDDA``
+Setup, ``func``                +64.7 ps                     +50.6 ps
+Setup, ``shift``               +1262.9 ps                   +511.5 ps
+Hold at FF, both modes         +3.4 ps                      +5.4 ps
+Hold at SS, both modes         +23.5 ps                     +20.4 ps
+IR drop                        0.417% ``VDD``,              1.321% ``VDD``, 1.370%
+                               0.395% ``VSS`` (limit 1%)    ``VSS``, 0.260% ``VDDA``
                                                             (limits 2%)
-Power at TT, workload          25.53 mW                     212.29 mW for the block
-Placed cells                   15,632                       17,813, 142,869 on the die
-Hold cells                     66                           241
-Die                            96.120 x 74.520 um           424.494 x 219.240 um
-Routed utilization             50.2% (target 52%)           --
+Power at TT, workload          25.53 mW                     212.32 mW for the block
+Placed cells                   15,624                       18,842, 143,834 on the die
+Hold cells                     73                           264
+Die                            96.120 x 71.820 um           424.494 x 213.840 um
+Routed utilization             52.1% (target 52%)           --
 DRC                            no judged marker             no judged marker
 LVS                            pass                         pass, ``VDDA`` separate
 ============================== ============================ ============================
 
-Flat timing across both levels (own check) reads setup +40.6 ps at SS and
-hold +4.8 ps at FF. The IR drop of both levels summed is 2.271% on ``VDD``
-and 2.361% on ``VSS`` against 3%. The testbench on the RTL measures 486
+Flat timing across both levels (own check) reads setup +37.4 ps at SS and
+hold +4.6 ps at FF. The IR drop of both levels summed is 1.738% on ``VDD``
+and 1.765% on ``VSS`` against 3%. The testbench on the RTL measures 486
 clocks an event, 94 clocks to the vertex word and 300 clocks to the last
 result.
 
@@ -145,18 +155,13 @@ run that shows it.
 ======================================================= ================= ========
 Weakness                                                Figure            Run
 ======================================================= ================= ========
-Top IR drop above 90% of the 2% share: each             1.966% ``VSS``,   R2, C16
-partition's current enters at its centre, and the M8    1.854% ``VDD``
-straps carry it up to 24 um to a bump column
-Hold at FF a few ps over the 8 ps uncertainty and 5%    +4.2, +7.1 and    R2
-OCV, on scan joints between leaves and track inputs     +4.8 ps (flat)
-Top hold cells on the PLL's ``lock`` into its           25 of 241         R2, C16
-synchronizer, timed as synchronous from ``clk_ref``
-``clk_ring`` lag behind ``clk`` in shift at the         64 to 80 ps at    R2, C16
-window's edge at one partition                          SS
-Top Liberty views relate the main clock's arcs to       --                R2
+Hold at FF a few ps over the 8 ps uncertainty and 5%    +3.4, +5.4 and    R4
+OCV, on a memory address, scan joints and track inputs  +4.6 ps (flat)
+Top hold cells that the estimate reads as removable     150 of 264        R4, C20
+with 10 ps kept; no ECO removes them
+Top Liberty views relate the main clock's arcs to       --                R4
 ``clk_ref`` and carry no multiplication by 27
-DRC deck on a sample of windows in each draw            three draws a     R2
+DRC deck on a sample of windows in each draw            three draws a     R4
                                                         level
-Hand-off SDC resolved at SS only                        --                R2
+Hand-off SDC resolved at SS only                        --                R4
 ======================================================= ================= ========

@@ -148,3 +148,33 @@ over 300 ps of setup slack:
   count from the ``clk_scan`` mean that the same helper picks
   (``constraints/pvf_top_shift.sdc``); the registers that the two readings
   pick were not compared, and the flow's is the lower reading.
+
+6. Run R4 (B10 and C20)
+=======================
+
+On the layouts of release 1.2 (new outline, die and bumps, the lock
+constraint and the ring lag trim), the WNS of both levels, modes and
+corners compare as follows (``runs/flow_signoff_timing.csv``, regenerated
+by ``make correlate`` on R4's sign-off runs and the identical layouts of
+the working build):
+
+========== ====== ====== ========================= =========================
+Level      Mode   Corner Setup WNS flow / sign-off Hold WNS flow / sign-off
+========== ====== ====== ========================= =========================
+pvf_sector func   SS     59.2 / 64.7               23.3 / 23.5
+pvf_sector func   FF     244.3 / 250.1             4.6 / 3.4
+pvf_sector shift  SS     1255.3 / 1262.9           23.3 / 23.5
+pvf_sector shift  FF     1664.5 / 1668.6           4.6 / 3.4
+pvf_top    func   SS     37.4 / 50.6               21.4 / 20.4
+pvf_top    func   FF     234.9 / 259.0             5.6 / 5.4
+pvf_top    shift  SS     503.9 / 511.5             21.4 / 20.4
+pvf_top    shift  FF     1292.3 / 1299.3           5.6 / 5.4
+========== ====== ====== ========================= =========================
+
+TNS is 0 on both sides everywhere. Hold reads within 1.2 ps on both levels
+at FF; the flow reads the partition's 1.2 ps higher than the sign-off. No
+WNS differs by more than 25 ps: the top's setup at FF in ``func`` (+24.1
+ps) is again the spine's lockup latch ``scan_lockup_0_0/D``, and its setup
+at SS in ``func`` reads 13.2 ps lower in the flow. The endpoint differences
+over 25 ps are ``ring_out`` in shift (+117.7 ps at SS, +60.5 ps at FF), the
+output budget's reference register as before.

@@ -35,3 +35,12 @@ C15,pvf_top,flat timing,pre-d8b8cdf,424.494x219.24,+38.2,0,-11.9,,,,,,sign-off -
 C16,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,ring lag measured (three cells; 64 to 80 ps at SS); 241 hold cells; chain by leaf; signed off whole in R2
 R2,pvf_sector,signoff,577740e,96.12x74.52,+65.8,0,+4.2,0,0,2626,50.2,15632,release run of 1.1: make signoff --record from a clean checkout; SIGNOFF PASS; release bars PASS at b056c0e; layout equal to B9
 R2,pvf_top,signoff,577740e,424.494x219.24,+46.3,0,+7.1,0,0,2595,,17813,release run of 1.1: SIGNOFF PASS; own checks pass; release bars PASS at b056c0e; hand-off 43 files; layout equal to C16; DRC seeds 11 and 23 judged no marker
+B10,pvf_sector,signoff,fdf5410,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,outline re-derived from R2's routed area (52.1% routed; 51.2% at global placement); 73 hold cells; signed off whole in R3 and R4; DRC seeds 11 and 23 judged no marker
+C17,pvf_top,route,pre-3dc0d4f,424.494x213.84,,,,0,,,,,new die and bumps (columns 22 um apart; M8 1.5 um straps every 2.5 um); root delay cells only: routed ring lag 59.5 to 85.0 ps at SS
+C18,pvf_top,route,pre-3dc0d4f,424.494x213.84,,,,0,,,,,ring lag trimmed per partition to 40 ps on global routes: routed 21.3 to 38.2 ps at SS and 11.9 to 22.0 ps at FF
+C19,pvf_top,signoff,fdf5410,424.494x213.84,,,,0,,,,18839,trim to 50 ps; run R3: electrical failed (scan enable slew 333 ps at a forwarded clock gate against 320); IR 1.321% VDD and 1.370% VSS; run stopped after ir
+R3,pvf_sector,signoff,fdf5410,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,make signoff --record from a clean checkout; partition SIGNOFF PASS; layout equal to B10
+R3,pvf_top,signoff,fdf5410,424.494x213.84,,,,0,,,,18839,electrical FAIL (slew); stopped by hand after ir; not a release
+C20,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,scan enable and test mode trees repaired with their case analysis lifted; ring lag 40.5 to 60.3 ps at SS and 20.8 to 33.3 ps at FF; 264 hold cells; signed off whole in R4; DRC seeds 11 and 23 judged no marker
+R4,pvf_sector,signoff,7f3f70e,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,release run of 1.2: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B10
+R4,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,release run of 1.2: SIGNOFF PASS; own checks pass; IR 1.321% VDD 1.370% VSS; layout equal to C20; DRC seeds 11 and 23 judged no marker

@@ -399,6 +399,36 @@ the pin reads 64 ps on C20. Hold cells rose from 241 (C16) to 264 (C20),
 the lock's 25 gone, 22 more on data inputs and 25 more in front of other
 logic gates (``runs/hold_cells.rst``, section 5).
 
+The sign-off's figures of C19 (run R3, stopped after its ir check) and C20
+(run R4, which rebuilt it from a clean checkout) are given in the
+following table, at SS for setup and at FF for hold, with TNS 0 in every
+case.
+
+====================== =========================== ===========================
+Figure                 C19 (run R3)                C20 (run R4)
+====================== =========================== ===========================
+Setup, func            not read                    +50.6 ps
+Setup, shift           not read                    +511.5 ps
+Hold, func and shift   not read                    +5.4 ps at FF, +20.4 ps at SS
+Electrical             fail, 333 ps slew at one    pass
+                       SE pin (limit 320 ps)
+IR drop                1.321% VDD, 1.370% VSS      1.321% VDD, 1.370% VSS,
+                                                   0.260% VDDA
+Worst IR node          ``u_sector_4`` (VDD),       ``u_sector_4`` (VDD),
+                       ``u_sector_7`` (VSS)        ``u_sector_7`` (VSS)
+Summed with partition  1.738% VDD, 1.765% VSS      1.738% VDD, 1.765% VSS
+DRC                    not finished                0 judged markers on 190 of
+                                                   946 windows, and with seeds
+                                                   11 and 23
+LVS                    pass                        pass
+Power                  212.3 mW at TT              212.3 mW at TT
+Placed cells           18,839 at the top           18,842 at the top
+Hold cells             --                          264
+Ring lag, shift        36.4 to 57.6 ps at SS,      40.5 to 60.3 ps at SS,
+                       19.0 to 32.8 ps at FF       20.8 to 33.3 ps at FF
+Die                    424.494 x 213.840 um        424.494 x 213.840 um
+====================== =========================== ===========================
+
 7. Not met or not checked
 =========================
 
