@@ -264,6 +264,7 @@ include flow/pvf_top/views.mk
 include flow/common/hold_cells.mk
 include flow/common/correlate.mk
 include flow/handoff/handoff.mk
+include flow/common/metal_eco.mk
 
 .PHONY: clean-sector
 clean-sector:

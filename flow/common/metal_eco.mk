@@ -1,0 +1,69 @@
+# ============================================================================
+# metal_eco.mk  metal-only change of a routed level
+# ============================================================================
+
+# make metal-eco LEVEL=pvf_sector PATCH=FILE patches a copy of the level's
+# final routed database in a folder of its own. The release build is read,
+# never written: the start is a plain prerequisite, so the release stages
+# are not brought up to date first.
+LEVEL              ?= pvf_sector
+PATCH              ?=
+METAL_ECO_DIR      := $(BUILD)/metal_eco/$(LEVEL)
+
+ifeq ($(LEVEL),pvf_sector)
+METAL_ECO_START    ?= $(SECTOR_DIR)/8_final.odb
+METAL_ECO_FINAL    := 8_final
+metal_eco_env       = $(sector_env) ECO_MIN_LAYER=$(SECTOR_MIN_LAYER) ECO_MAX_LAYER=$(SECTOR_MAX_LAYER) \
+  ECO_FILL_CELLS='$(SECTOR_FILL_CELLS)'
+else
+$(if $(filter metal-eco signoff-metal-eco,$(MAKECMDGOALS)),$(error metal-eco: no settings for LEVEL=$(LEVEL)))
+endif
+
+METAL_ECO_DEF      := $(METAL_ECO_DIR)/$(METAL_ECO_FINAL).def
+METAL_ECO_GDS      := $(METAL_ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Patch and reroute
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/metal_eco_$(LEVEL).sha: FORCE
+	@test -n "$(PATCH)" || { echo "metal-eco: PATCH=FILE is needed"; exit 1; }
+	$(call stamp,$(PATCH) $(METAL_ECO_START) flow/common/metal_eco.tcl $(FLOW_BASE),$(LEVEL))
+
+$(METAL_ECO_DEF): $(STAMPS)/metal_eco_$(LEVEL).sha
+	@mkdir -p $(@D)/logs
+	@cp $(PATCH) $(@D)/patch.txt
+	@$(metal_eco_env) STAGE_DIR=$(abspath $(@D)) ECO_START=$(abspath $(METAL_ECO_START)) \
+	  ECO_PATCH=$(abspath $(@D))/patch.txt ECO_FINAL=$(METAL_ECO_FINAL) \
+	  $(call layout,flow/common/metal_eco.tcl,$(@D)/logs/metal_eco.log)
+	@grep -h '^metal_eco:\|DRT-0199' $(@D)/logs/metal_eco.log | tail -n 4
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Streamed as the partition's own GDS rule does
+$(METAL_ECO_GDS): $(METAL_ECO_DEF) flow/pvf_sector/gds.py
+	@GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$(abspath $<) \
+	  GDS_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' GDS_CELLS='$(SECTOR_CELL_GDS)' \
+	  GDS_ALLOW_EMPTY='$(SECTOR_GDS_ALLOW_EMPTY)' GDS_OUT=$(abspath $@) \
+	  klayout -zz -r flow/pvf_sector/gds.py > $(METAL_ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(METAL_ECO_DIR)/logs/gds.log
+
+.PHONY: metal-eco
+metal-eco: $(METAL_ECO_GDS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the round
+# ----------------------------------------------------------------------------
+
+# The round's configuration compares the patched layout with its start. A
+# start other than the release database is passed on to it.
+METAL_ECO_SIGNOFF_ONLY ?= frozen,routing
+METAL_ECO_SIGNOFF_OUT  ?= $(BUILD)/signoff/metal_eco_$(LEVEL)
+
+.PHONY: signoff-metal-eco
+signoff-metal-eco: $(METAL_ECO_GDS)
+	signoff run signoff/$(LEVEL)_metal_eco.toml --only $(METAL_ECO_SIGNOFF_ONLY) \
+	  -D start=$(basename $(METAL_ECO_START)).def -j $(SIGNOFF_JOBS) --out $(METAL_ECO_SIGNOFF_OUT)
