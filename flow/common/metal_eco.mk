@@ -58,12 +58,13 @@ metal-eco: $(METAL_ECO_GDS)
 # Sign-off of the round
 # ----------------------------------------------------------------------------
 
-# The round's configuration compares the patched layout with its start. A
-# start other than the release database is passed on to it.
+# The round's configuration compares the patched layout in its folder with
+# the DEF beside METAL_ECO_START, so a round started elsewhere is judged
+# against its own start. The target builds nothing and needs no PATCH.
 METAL_ECO_SIGNOFF_ONLY ?= frozen,routing
 METAL_ECO_SIGNOFF_OUT  ?= $(BUILD)/signoff/metal_eco_$(LEVEL)
 
 .PHONY: signoff-metal-eco
-signoff-metal-eco: $(METAL_ECO_GDS)
+signoff-metal-eco:
 	signoff run signoff/$(LEVEL)_metal_eco.toml --only $(METAL_ECO_SIGNOFF_ONLY) \
 	  -D start=$(basename $(METAL_ECO_START)).def -j $(SIGNOFF_JOBS) --out $(METAL_ECO_SIGNOFF_OUT)
