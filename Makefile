@@ -123,6 +123,11 @@ export FLOW_THREADS  = $(THREADS)
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_PORT_BUFFER
 
+# $(call spares_env,PREFIX,halo_um,halo_cells,spine)
+spares_env = SPARE_MIX='$(SPARE_MIX)' SPARE_TIE_CELL=$(SPARE_TIE_CELL) \
+  SPARE_REACH_UM=$($(1)_REACH) SPARE_SPREAD_UM=$($(1)_SPREAD) SPARE_HALO_UM=$(2) \
+  SPARE_HALO_CELLS='$(3)' SPARE_SPINE=$(4)
+
 sector_env = DESIGN=pvf_sector STAGE_DIR=$(abspath $(SECTOR_DIR)) \
   NETLIST=$(abspath $(SECTOR_NETLIST)) \
   FUNC_SDC=$(abspath $(SECTOR_FUNC_SDC)) SHIFT_SDC=$(abspath $(SECTOR_SHIFT_SDC)) \
@@ -142,7 +147,17 @@ $(STAMPS)/sector_global_place.sha: $(SECTOR_DIR)/2_floorplan.def FORCE
 $(SECTOR_DIR)/3_global_place.def: $(STAMPS)/sector_global_place.sha
 	@$(sector_env) $(call layout,flow/pvf_sector/global_place.tcl,$(SECTOR_DIR)/logs/3_global_place.log)
 
-$(STAMPS)/sector_place.sha: $(SECTOR_DIR)/3_global_place.def FORCE
+# Spare islands go in after global placement, so that repair and
+# legalization see them.
+$(STAMPS)/sector_spares.sha: $(SECTOR_DIR)/3_global_place.def FORCE
+	$(call stamp,$< $(FLOW_BASE) flow/common/spares.tcl flow/common/spare_islands.py,$(SECTOR_SETTINGS) $(SPARE_MIX) $(SPARE_TIE_CELL))
+
+$(SECTOR_DIR)/3_spares.def: $(STAMPS)/sector_spares.sha
+	@$(sector_env) $(call spares_env,SECTOR_SPARE,$(SECTOR_MACRO_HALO),fakeregfile_*,0) \
+	  $(call layout,flow/common/spares.tcl,$(SECTOR_DIR)/logs/3_spares.log)
+	@grep '^spares:' $(SECTOR_DIR)/logs/3_spares.log
+
+$(STAMPS)/sector_place.sha: $(SECTOR_DIR)/3_spares.def FORCE
 	$(call stamp,$< $(SECTOR_FUNC_SDC) $(SECTOR_SHIFT_SDC) $(SECTOR_PLACE_FILES),$(SECTOR_SETTINGS))
 
 $(SECTOR_DIR)/4_place.def: $(STAMPS)/sector_place.sha
@@ -153,9 +168,10 @@ $(SECTOR_DIR)/4_place.def: $(STAMPS)/sector_place.sha
 	  $(call layout,flow/pvf_sector/report_modes.tcl,$(SECTOR_DIR)/logs/4_report_shift.log)
 	@cat $(SECTOR_DIR)/reports/4_place_func.txt $(SECTOR_DIR)/reports/4_place_shift.txt
 
-.PHONY: floorplan-sector global-place-sector place-sector
+.PHONY: floorplan-sector global-place-sector spares-sector place-sector
 floorplan-sector: $(SECTOR_DIR)/2_floorplan.def
 global-place-sector: $(SECTOR_DIR)/3_global_place.def
+spares-sector: $(SECTOR_DIR)/3_spares.def
 place-sector: $(SECTOR_DIR)/4_place.def
 
 $(SECTOR_DIR)/4_place.png: $(SECTOR_DIR)/4_place.def flow/common/picture.tcl

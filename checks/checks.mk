@@ -68,7 +68,7 @@ top_lefs    = $(MACRO_LEFS) $(abspath $(PLL_VIEWS)/pvf_pll.lef $(TOP_SECTOR_LEF)
 sector_lib  = $(abspath $(dir $(TOP_SECTOR_LIB))pvf_sector_$(1).lib)
 
 .PHONY: scan-shift-sector scan-shift-top reset-x-sector reset-x-top flat-timing \
-        pll-keepout lock-readers ir-levels floorplan-targets clock-tree signoff-checks
+        pll-keepout lock-readers ir-levels floorplan-targets clock-tree spare-cells signoff-checks
 
 # ----------------------------------------------------------------------------
 # Placement parasitics
@@ -284,8 +284,24 @@ clock-tree-run:
 # All checks
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Reach of each spare type from every logic cell, ties, open outputs and the
+# keep-out, at both levels.
+spare_check = python3 checks/spare_cells.py --lef $(CELL_LEFS) $(1) --mix '$(SPARE_MIX)'
+
+spare-cells:
+	@status=0; \
+	$(call spare_check,$(MACRO_LEFS)) --def $(CHECK_SECTOR_DEF) --level pvf_sector \
+	  --reach $(SECTOR_SPARE_REACH) --keep-out 'fakeregfile_*:$(SECTOR_MACRO_HALO)' || status=1; \
+	$(call spare_check,$(top_lefs)) --def $(CHECK_TOP_DEF) --level pvf_top \
+	  --reach $(TOP_SPARE_REACH) --keep-out 'pvf_pll:$(TOP_PLL_HALO)' 'pvf_sector:0' --spine || status=1; \
+	exit $$status
+
 CHECK_ORDER := scan-shift-sector scan-shift-top reset-x-sector reset-x-top flat-timing \
-               pll-keepout lock-readers ir-levels floorplan-targets clock-tree
+               pll-keepout lock-readers ir-levels floorplan-targets clock-tree spare-cells
 
 # Every check runs, and the target fails if any check failed.
 signoff-checks:
@@ -322,7 +338,8 @@ define fault
 endef
 
 FAULT_NAMES := scan-enable scan-link x-source fast-clock halo-cell wire-over vdda-tie \
-               lock-reader ir-missing ir-over utilization channel aspect slvt clock-slew ring-lag
+               lock-reader ir-missing ir-over utilization channel aspect slvt clock-slew ring-lag \
+               spare-type
 
 .PHONY: checks-faults $(addprefix fault-,$(FAULT_NAMES))
 checks-faults:
@@ -403,3 +420,7 @@ fault-ring-lag:
 	$(call fault,ring-lag,$(FAULT) ring-lag $(CHECK_TOP_NETLIST) $(TOP_SHIFT_SDC) 100 $(FAULTS)/ring-lag/pvf_top_shift.sdc,\
 	  clock-tree CLOCK_LEVELS=top CHECK_MODES=shift CHECK_CORNERS=ss \
 	  TOP_SDC_shift=$(FAULTS)/ring-lag/pvf_top_shift.sdc,^FAIL  clk_ring lags clk)
+
+fault-spare-type:
+	$(call fault,spare-type,$(FAULT) spare-type $(CHECK_SECTOR_DEF) $(FAULTS)/spare-type/pvf_sector.def,\
+	  spare-cells CHECK_SECTOR_DEF=$(FAULTS)/spare-type/pvf_sector.def,^FAIL  xor2: no spare)

@@ -146,6 +146,16 @@ def utilization(options):
     print(f"a row added 20 rows above the top row, at y {top / UM:.3f} um")
 
 
+def spare_type(options):
+    text = read(options.layout)
+    pattern = re.compile(r"\n +- spare_i\d+_xor2 [^;]*;")
+    count = len(pattern.findall(text))
+    if count == 0:
+        raise SystemExit("no xor2 spare in the layout")
+    write(options.out, pattern.sub("", text))
+    print(f"{count} xor2 spares taken out of the components")
+
+
 def channel(options):
     text = read(options.layout)
     pattern = re.compile(r"(- u_sector_1 pvf_sector \+ \w+ \( )(-?\d+)( -?\d+ \))")
@@ -273,7 +283,7 @@ def main():
 
     for name, function in (("halo-cell", halo_cell), ("wire-over", wire_over), ("vdda-tie", vdda_tie),
                            ("utilization", utilization), ("channel", channel), ("aspect", aspect),
-                           ("slvt", slvt)):
+                           ("slvt", slvt), ("spare-type", spare_type)):
         command = commands.add_parser(name)
         command.add_argument("layout")
         command.add_argument("out")

@@ -472,3 +472,66 @@ um, was sized while each partition still carried about 3,700 hold cells,
 and held the final layout of release 1.1 at 50.2%. The first outline,
 94.176 x 72.90 um, was sized at placement and reached 56.4% routed (run
 B6).
+
+11. ECO readiness
+=================
+
+Both levels carry spare gates and decoupling capacitance in their base
+layers, so that a logic fix found after tape-out can be made in the metal
+layers alone.
+
+11.1 Spare islands
+------------------
+
+Spares stand in islands, each of which holds one cell of every type in the
+following table. The mix covers what a gate-level fix most often needs: an
+inversion or a buffer on a net, a two-input gate, a two-by-two
+and-or function, a compare bit, a new register and a constant.
+
+======== ========================= ========================================
+Type     Cell                      Use in a change
+======== ========================= ========================================
+inv2     ``INVx2_ASAP7_75t_R``     inversion of a signal
+inv4     ``INVx4_ASAP7_75t_R``     inversion of a heavier or longer net
+buf2     ``BUFx2_ASAP7_75t_R``     delay for a hold miss, or a split load
+buf4     ``BUFx4_ASAP7_75t_R``     repeater on a long or heavy net
+nand2    ``NAND2x1_ASAP7_75t_R``   gating or a missing term
+nor2     ``NOR2x1_ASAP7_75t_R``    gating or a missing term
+aoi22    ``AOI22x1_ASAP7_75t_R``   two-way select, inverted
+oai22    ``OAI22x1_ASAP7_75t_R``   two-way condition, inverted
+xor2     ``XOR2x2_ASAP7_75t_R``    compare or parity bit
+ao22     ``AO22x1_ASAP7_75t_R``    two-way select
+dff      ``SDFHx1_ASAP7_75t_R``    new register or pipeline stage
+tiehi    ``TIEHIx1_ASAP7_75t_L``   constant one
+tielo    ``TIELOx1_ASAP7_75t_L``   constant zero
+======== ========================= ========================================
+
+The gates and the flop are of the design's own cell types and threshold
+flavour. The flop is the scan flop that every register of the design uses,
+since the kit's plain flop types are barred in the flow.
+
+Islands are placed after global placement, so that repair, the clock trees
+and legalization see them. Every point of the rows, macro halos included,
+lies within 20 um (x plus y) of an island in the partition and within
+30 um in the top's spine, 3 um of which are left for the island's own size
+and its moves in legalization. The islands take about 1 to 2% of the placed
+cells. They stand in the rows only, off the memories and their halos, off
+the PLL and its 5 um halo, and out of the channels between partitions.
+
+Every input of an island's spares is held on one net from the island's own
+tie-low cell, never on a rail, so that a change cuts an input free in metal.
+Outputs are left open. Spare gates and tie cells are marked do-not-touch, so
+that repair neither sizes nor removes them. The spare flop is left free
+because a do-not-touch flop stops the clock tree builder. It is outside the
+scan chains, with its clock, data, scan input and scan enable all tied low.
+
+A change clocks a spare flop by cutting its clock pin from the tie net and
+joining it to the nearest leaf net of its domain's tree (``clk`` or
+``clk_ring``). The scan enable and scan input stay tied low, so the new
+register is not scanned. The flop has no reset, so a register that needs
+one takes a NAND2 or NOR2 in front of its data input with the synchronized
+reset of its domain.
+
+Instances are named ``spare_iNN_TYPE``, and the tie cell of island NN
+``spare_iNN_tie`` on net ``spare_iNN_low``. The hand-off holds a list of
+every spare with its cell, place and orientation for each level.

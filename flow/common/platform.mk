@@ -53,3 +53,16 @@ TAP_CELL      := TAPCELL_ASAP7_75t_L
 SCAN_LOCKUP   := DLLx1_ASAP7_75t_L
 SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 FILL_CELLS    := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One island's mix, as type and cell (specification, ECO readiness). The
+# gates and the flop are RVT, as most of the design, and the ties LVT.
+SPARE_MIX     := inv2 INVx2_ASAP7_75t_R inv4 INVx4_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R \
+                 buf4 BUFx4_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R \
+                 aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R \
+                 ao22 AO22x1_ASAP7_75t_R dff SDFHx1_ASAP7_75t_R \
+                 tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L
+SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L

@@ -20,6 +20,7 @@ HANDOFF_FILES := \
     $(foreach m,$(HANDOFF_MODES),pvf_top_$(m).sdc)) \
   $(addprefix pvf_pll/,pvf_pll.lef pvf_pll.v pvf_pll_model.v \
     $(foreach c,$(HANDOFF_CORNERS),pvf_pll_$(c).lib)) \
+  pvf_sector/pvf_sector_spares.csv pvf_top/pvf_top_spares.csv \
   budgets/pvf_sector_budgets.csv ir/ir_drop.txt \
   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(FLAT_CORNERS),\
     timing/flat_$(m)_$(c)_setup.rpt timing/flat_$(m)_$(c)_hold.rpt timing/summary_$(m)_$(c).txt))
@@ -65,6 +66,8 @@ handoff-folder: $(foreach m,$(HANDOFF_MODES),$(HANDOFF_SECTOR)/pvf_sector_$(m).s
 	  --lef $(abspath $(TOP_PLL_LEF)) $(MACRO_LEFS) --partition pvf_sector --partitions 8 \
 	  --hierarchy $(HANDOFF_TOP)/hierarchy.txt --out $(HANDOFF_TOP)/pvf_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_TOP)/pvf_top.v
+	python3 flow/handoff/spare_list.py $(SECTOR_DIR)/8_final.def $(HANDOFF_SECTOR)/pvf_sector_spares.csv
+	python3 flow/handoff/spare_list.py $(TOP_DIR)/final.def $(HANDOFF_TOP)/pvf_top_spares.csv
 	for corner in $(HANDOFF_CORNERS); do cp $(TOP_DIR)/final.spef $(HANDOFF_TOP)/pvf_top_$$corner.spef; done
 	cp $(TOP_VIEW_FILES) $(HANDOFF_TOP)/
 	cp views/pvf_pll/* $(HANDOFF_DIR)/pvf_pll/

@@ -54,6 +54,12 @@ export SECTOR_PLACE_DENSITY      ?= 0.65
 export SECTOR_SCAN_CHAINS        ?= 4
 export SECTOR_SYNC_FIRST_STAGE   ?= *sync*.stage_0*
 
+# Spare islands: every logic cell within the reach (x plus y, um) of a spare
+# of each type. The spread allows for an island's own size and its moves in
+# legalization.
+export SECTOR_SPARE_REACH        ?= 20
+export SECTOR_SPARE_SPREAD       ?= 3
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

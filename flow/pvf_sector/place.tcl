@@ -5,7 +5,7 @@
 source $::env(FLOW_COMMON)/read_views.tcl
 source $::env(FLOW_COMMON)/hooks.tcl
 
-read_db $::env(STAGE_DIR)/3_global_place.odb
+read_db $::env(STAGE_DIR)/3_spares.odb
 set_dont_use $::env(LAYOUT_DONT_USE)
 read_constraints $::env(FUNC_SDC)
 run_hook post_sdc

@@ -51,6 +51,8 @@ export TOP_PORT_STRIP       ?= 15.0
 export TOP_SCAN_CHAIN       ?= 8
 export TOP_SCAN_STRIPS      ?= 20
 export TOP_SYNC_FIRST_STAGE ?= *stage_0*
+export TOP_SPARE_REACH      ?= 30
+export TOP_SPARE_SPREAD     ?= 3
 
 # ----------------------------------------------------------------------------
 # Clock trees

@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
     }
     lassign [dict get $kept $name] master location orient
     if {[$inst getMaster] ne $master || [$inst getLocation] ne $location} {
-        $inst swapMaster $master
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+        }
         $inst setOrient $orient
         $inst setLocation {*}$location
         incr restored

@@ -69,7 +69,16 @@ $(STAMPS)/top_global_place.sha: $(TOP_DIR)/2_floorplan.def FORCE
 $(TOP_DIR)/3_global_place.def: $(STAMPS)/top_global_place.sha
 	@$(top_env) $(call layout,flow/pvf_top/global_place.tcl,$(TOP_DIR)/logs/3_global_place.log)
 
-$(STAMPS)/top_place.sha: $(TOP_DIR)/3_global_place.def FORCE
+# The spine's spare islands keep out of the PLL's halo.
+$(STAMPS)/top_spares.sha: $(TOP_DIR)/3_global_place.def FORCE
+	$(call stamp,$< $(TOP_COMMON) flow/common/spares.tcl flow/common/spare_islands.py,$(TOP_SETTINGS) $(SPARE_MIX) $(SPARE_TIE_CELL))
+
+$(TOP_DIR)/3_spares.def: $(STAMPS)/top_spares.sha
+	@$(top_env) $(call spares_env,TOP_SPARE,$(TOP_PLL_HALO),pvf_pll,1) \
+	  $(call layout,flow/common/spares.tcl,$(TOP_DIR)/logs/3_spares.log)
+	@grep '^spares:' $(TOP_DIR)/logs/3_spares.log
+
+$(STAMPS)/top_place.sha: $(TOP_DIR)/3_spares.def FORCE
 	$(call stamp,$< $(TOP_SHIFT_SDC) $(TOP_PL_FILES),$(TOP_SETTINGS) $(LAYOUT_DONT_USE))
 
 $(TOP_DIR)/4_place.def: $(STAMPS)/top_place.sha
@@ -232,9 +241,10 @@ route-top: $(TOP_DIR)/6_route.def
 finish-top: $(TOP_DIR)/final.def
 gds-top: $(TOP_DIR)/final.gds
 
-.PHONY: floorplan-top global-place-top place-top picture-top clean-top
+.PHONY: floorplan-top global-place-top spares-top place-top picture-top clean-top
 floorplan-top: $(TOP_DIR)/2_floorplan.def
 global-place-top: $(TOP_DIR)/3_global_place.def
+spares-top: $(TOP_DIR)/3_spares.def
 place-top: $(TOP_DIR)/4_place.def
 picture-top: $(TOP_DIR)/4_place.png
 
