@@ -39,9 +39,10 @@ set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) \
 # Patch
 # ----------------------------------------------------------------------------
 
-# Spare gates are dont_touch, which refuses any change of their pins
-# (ODB-0369, ODB-0370). The flag is lifted for each edit and set again, so
-# that later repairs leave a used spare as it is.
+# Spare gates and their tie nets are dont_touch, which refuses any change
+# of their connections (ODB-0369, ODB-0370, ODB-0372). The flags are lifted
+# for each edit and set again, so that later repairs leave a used spare as
+# it is.
 proc find_pin {instance_name pin_name} {
     set instance [$::block findInst $instance_name]
     if {$instance eq "NULL"} {
@@ -63,10 +64,14 @@ proc find_net {net_name} {
 }
 
 proc edit_pin {pin net} {
-    set instance [$pin getInst]
-    set held [$instance isDoNotTouch]
-    $instance setDoNotTouch 0
     set old [$pin getNet]
+    set flags {}
+    foreach object [list [$pin getInst] $old $net] {
+        if {$object ne "NULL"} {
+            lappend flags $object [$object isDoNotTouch]
+            $object setDoNotTouch 0
+        }
+    }
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] 1
         $pin disconnect
@@ -75,7 +80,9 @@ proc edit_pin {pin net} {
         dict set ::touched [$net getName] 1
         $pin connect $net
     }
-    $instance setDoNotTouch $held
+    foreach {object flag} $flags {
+        $object setDoNotTouch $flag
+    }
 }
 
 set touched [dict create]
