@@ -535,3 +535,15 @@ reset of its domain.
 Instances are named ``spare_iNN_TYPE``, and the tie cell of island NN
 ``spare_iNN_tie`` on net ``spare_iNN_low``. The hand-off holds a list of
 every spare with its cell, place and orientation for each level.
+
+11.2 Metal-only change
+----------------------
+
+A metal-only change alters wires, vias and connections alone. It adds,
+removes, moves and resizes no cell, and fill and decoupling cells count as
+cells. It starts from the level's final routed database with its fill, and
+only the nets whose connections change are routed again, although the
+router may move the wires of their neighbours to make room. Such a change
+is accepted when the sign-off's frozen check finds the base layers, the
+pins and the outline of the partition equal to those of the release
+database, and the routing check passes on the patched layout.
