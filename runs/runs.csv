@@ -44,3 +44,5 @@ R3,pvf_top,signoff,fdf5410,424.494x213.84,,,,0,,,,18839,electrical FAIL (slew); 
 C20,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,scan enable and test mode trees repaired with their case analysis lifted; ring lag 40.5 to 60.3 ps at SS and 20.8 to 33.3 ps at FF; 264 hold cells; signed off whole in R4; DRC seeds 11 and 23 judged no marker
 R4,pvf_sector,signoff,7f3f70e,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,release run of 1.2: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B10
 R4,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,release run of 1.2: SIGNOFF PASS; own checks pass; IR 1.321% VDD 1.370% VSS; layout equal to C20; DRC seeds 11 and 23 judged no marker
+M1,pvf_sector,metal eco,9afdfde,96.12x71.82,,,,,0,,,,scratch start (release 1.2 with 45 spares added by hand); 21 nets rerouted; frozen and routing PASS; not kept
+M2,pvf_sector,metal eco,7ed7150,96.12x71.82,,,,,0,,,,trial patch on the spares of 42aefd4; 20 nets rerouted; cells added 2 (tie spares) removed 0 resized 0 moved 0; frozen and routing PASS; timing not run

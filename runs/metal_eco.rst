@@ -1,0 +1,181 @@
+===========================================
+Metal-only change on spares, runs M1 and M2
+===========================================
+
+.. ===========================================================================
+.. metal_eco.rst  first rounds of the metal-only change stage
+.. ===========================================================================
+
+1. Stage
+========
+
+``make metal-eco LEVEL=pvf_sector PATCH=FILE`` (``flow/common/metal_eco.mk``
+and ``flow/common/metal_eco.tcl``) reads the partition's final routed
+database with its fill (``build/pvf_sector/8_final.odb``), applies the patch
+between ``global_route -start_incremental`` and ``-end_incremental``,
+destroys the wires of every net that the patch touched, and runs
+``detailed_route``. It then writes the database, DEF, netlist (fill
+removed), SPEF of SS, TT and FF and the GDS into
+``build/metal_eco/pvf_sector``, as the partition's finish and GDS rules do.
+The release build is only read. The patch statements (``net``, ``cut``,
+``join``, ``route``) are described at the head of the script. A spare input
+that joins a net leaves its tie net by itself, and any other pin must be
+cut first.
+
+``make signoff-metal-eco`` runs the sign-off's frozen and routing checks of
+``signoff/pvf_sector_metal_eco.toml``, which keeps the base layers (cells
+and fill in their places), the pins and the outline against the start.
+
+Both runs were made with the flow at 4 threads and the sign-off at 4 jobs,
+and are given in the following table.
+
+===== ===================================== ============ ============== ==========
+Run   Start                                 Patch        Frozen         Routing
+===== ===================================== ============ ============== ==========
+M1    release 1.2 partition with three      57 lines,    PASS           PASS
+      islands added by hand (scratch)       21 nets
+M2    partition of release 1.3 (spare       52 lines,    PASS           PASS
+      stage of commit 42aefd4)              20 nets
+===== ===================================== ============ ============== ==========
+
+M1 was made to develop the stage before the spare stage existed. Its start
+was the routed ``7_eco.odb`` of release 1.2 with 45 spares placed in free
+rows by a throwaway script and routed, then filled by the partition's
+``finish.tcl``. It is not kept. M2 is the trial on the real spares.
+
+2. Trial patch (M2)
+===================
+
+``flow/pvf_sector/metal_eco_trial.patch`` is a trial with no function, and
+is not released. It uses every spare type of island 08 (46.5, 35.1 um) once:
+the tie-high and tie-low spares give constants, nets ``_15314_``,
+``_06765_``, ``_07801_`` and ``_11148_`` feed a chain of the nine gates
+into the spare flop's D, the flop's CLK is cut from ``spare_i08_low`` and
+joined to ``clknet_leaf_15_clk`` (the nearest ``clk`` leaf, 3.3 um away),
+and its QN drives the A input of ``_25722_`` through the BUFx4 spare after
+that pin is cut from ``_03863_``. The flop's SE and SI stay on the tie net.
+
+The stage's log of M2:
+
+.. code-block:: text
+
+   metal_eco: 52 statements, 20 nets touched: _03863_ _06765_ _07801_ _11148_
+     _15314_ clknet_leaf_15_clk eco_load eco_n1 ... eco_zero spare_i08_low
+   [INFO DRT-0199]   Number of violations = 0.
+   metal_eco: cells 110580 before and 110580 after
+
+The stage took 35 s. Run again, it gave the same DEF (SHA-256 7faa50e2...).
+
+3. Results (M2)
+===============
+
+The start is ``build/pvf_sector/8_final.def`` (SHA-256 3f6a1a9a...), built
+by ``make gds-sector`` from commit 42aefd4 merged into this branch. Its
+110,580 components are 93,493 fill cells, 1,266 taps and 15,821 cells, of
+which 252 are spares in 18 islands. The layout before and after the round
+is compared in the following table. Cells and nets are counted in the DEF,
+and wire length and vias are the router's totals.
+
+========================== ============ ============ ==========
+Figure                     Start        After M2     Change
+========================== ============ ============ ==========
+Components (fill included) 110,580      110,580      0
+Nets                       16,935       16,948       +13
+Wire length                76,108 um    76,111 um    +3 um
+Vias                       143,163      143,226      +63
+Router violations          0            0            0
+========================== ============ ============ ==========
+
+The frozen check's figures are given in the following table.
+
+=============== ===== ==============================================
+Figure          M2    Note
+=============== ===== ==============================================
+cells_added     2     the two spare ties, see below
+cells_removed   0
+cells_resized   0
+cells_moved     0
+nets_rerouted   20    the 13 new nets and the 7 nets the patch edited
+=============== ===== ==============================================
+
+Verdict lines of ``signoff run signoff/pvf_sector_metal_eco.toml --only
+frozen -j 4 --out build/signoff/metal_eco_sector``:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 73 s
+   SIGNOFF PARTIAL pvf_sector_metal_eco (not signed off): 1 passed; not run: ...
+
+The items base_layers, pins and outline each read "0 changes". With
+``--only routing --out build/signoff/metal_eco_sector.routing``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 121 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=76111
+
+It found 0 violations, 0 of 16,948 signal nets open, 0 shorts and no net
+above M6. ``make signoff-metal-eco SIGNOFF_JOBS=4`` ran both groups
+together on the same layout with the same verdicts (92 s and 144 s).
+
+The two added cells are ``spare_i08_tiehi`` and ``spare_i08_tielo``. A tie
+spare has no signal pin on a net until it is used, so the netlist that the
+frozen check writes from the start holds it with an empty pin list
+(``TIEHIx1_ASAP7_75t_L spare_i08_tiehi ();``), and the figure counts it as
+added once it drives a net. The DEF holds both in the same place before and
+after, and base_layers passes. A round that uses tie spares will show them
+in this figure.
+
+A comparison of the two DEFs by a throwaway script found no component
+added, removed, resized or moved, and wiring changed on exactly the 7
+existing nets whose connections changed. The router moved no neighbour's
+wires in M1 or M2, although the closing notes say that it may.
+
+4. Checks seen to fail
+======================
+
+The stage stops before routing on a patch that it cannot apply. Each of the
+following one-line patches was run on M1's start, and each failed with the
+message given.
+
+===================================== =============================================================
+Patch                                 Message
+===================================== =============================================================
+``join spare_i00_inv2 A no_such_net`` ``metal_eco: no net no_such_net``
+``join spare_i00_nand9 A _09846_``    ``metal_eco: no instance spare_i00_nand9``
+``join _20795_ A _09846_``            ``metal_eco: _20795_/A is on _02514_; cut it first``
+``join spare_i00_inv2 Y _09846_``     ``metal_eco: _09846_ is driven by _20861_ already``
+``net eco_orphan``                    ``metal_eco: net eco_orphan is left with no pin``
+``connect spare_i00_inv2 A _09846_``  ``metal_eco: cannot read 'connect spare_i00_inv2 A _09846_'``
+===================================== =============================================================
+
+The sign-off configuration was run with M1's patched layout against the
+release 1.2 DEF, which has no spares, and failed as it must:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed, 82 s
+           fail base_layers: 451 changes: FILLER_127_865 (FILLER_ASAP7_75t_R gone from 47.79 35.37 MX), ...
+
+The first real trial stopped with ODB-0372, because the spare stage marks
+each tie net dont_touch as well as the gates. The stage now lifts and sets
+again the flag of the instance and of both nets of every edited pin.
+
+5. Not run and open
+===================
+
+- Only the frozen and routing checks were run. Timing, electrical, equiv,
+  rtl, structure, power, IR, drc and lvs were not run on M1 or M2. The
+  trial changes the function on purpose, so equiv and rtl would fail, and
+  the timing of its chain was not read.
+- A round that changes the function must point ``files.synth`` of the
+  configuration at the netlist of its patched RTL.
+- The ``route`` statement, for nets on which the router stops with
+  DRT-1231, was tried once on the trial with ``route net585``, which
+  rebuilt that net's wires. DRT-1231 itself was not met.
+- The stage is set up for the partition alone. ``LEVEL=pvf_top`` stops with
+  "no settings": the top's start, GDS rule and sign-off configuration for
+  such a round are not written.
+- The spare mix has no MAJ cell, so the trial uses the 13 types that the
+  spare stage places.

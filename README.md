@@ -130,6 +130,12 @@ compares the flow's final timing of both levels with their sign-off runs,
 and `make hold-cells-sector` and `make hold-cells-top` sort the routed
 levels' hold cells by class.
 
+A metal-only change of the routed partition on its spare cells is made by
+`make metal-eco LEVEL=pvf_sector PATCH=FILE` in `build/metal_eco/pvf_sector`,
+and `make signoff-metal-eco` holds its base layers, pins and outline to the
+release database and checks its routing (`runs/metal_eco.rst`; the patch
+format is given in `flow/common/metal_eco.tcl`).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
