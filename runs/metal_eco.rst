@@ -136,8 +136,8 @@ wires in M1 or M2, although the closing notes say that it may.
 ======================
 
 The stage stops before routing on a patch that it cannot apply. Each of the
-following one-line patches was run on M1's start, and each failed with the
-message given.
+following one-line patches was run, the first six on M1's start and the
+last two on M2's, and each failed with the message given.
 
 ===================================== =============================================================
 Patch                                 Message
@@ -148,6 +148,8 @@ Patch                                 Message
 ``join spare_i00_inv2 Y _09846_``     ``metal_eco: _09846_ is driven by _20861_ already``
 ``net eco_orphan``                    ``metal_eco: net eco_orphan is left with no pin``
 ``connect spare_i00_inv2 A _09846_``  ``metal_eco: cannot read 'connect spare_i00_inv2 A _09846_'``
+``net _03863_``                       ``metal_eco: net _03863_ exists``
+``cut spare_i08_inv2 Y``              ``metal_eco: spare_i08_inv2/Y is on no net``
 ===================================== =============================================================
 
 The sign-off configuration was run with M1's patched layout against the
