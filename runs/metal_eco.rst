@@ -34,8 +34,8 @@ Run   Start                                 Patch        Frozen         Routing
 ===== ===================================== ============ ============== ==========
 M1    release 1.2 partition with three      57 lines,    PASS           PASS
       islands added by hand (scratch)       21 nets
-M2    partition of release 1.3 (spare       52 lines,    PASS           PASS
-      stage of commit 42aefd4)              20 nets
+M2    partition with the spare stage        52 lines,    PASS           PASS
+      (commit 42aefd4)                      20 nets
 ===== ===================================== ============ ============== ==========
 
 M1 was made to develop the stage before the spare stage existed. Its start
