@@ -29,14 +29,14 @@ and fill in their places), the pins and the outline against the start.
 Both runs were made with the flow at 4 threads and the sign-off at 4 jobs,
 and are given in the following table.
 
-===== ===================================== ============ ============== ==========
-Run   Start                                 Patch        Frozen         Routing
-===== ===================================== ============ ============== ==========
-M1    release 1.2 partition with three      57 lines,    PASS           PASS
-      islands added by hand (scratch)       21 nets
-M2    partition with the spare stage        52 lines,    PASS           PASS
-      (commit 42aefd4)                      20 nets
-===== ===================================== ============ ============== ==========
+===== ===================================== ========== ============ ====== =======
+Run   Start                                 Statements Nets touched Frozen Routing
+===== ===================================== ========== ============ ====== =======
+M1    release 1.2 partition with three      57         21           PASS   PASS
+      islands added by hand (scratch)
+M2    partition with the spare stage        52         20           PASS   PASS
+      (commit 42aefd4)
+===== ===================================== ========== ============ ====== =======
 
 M1 was made to develop the stage before the spare stage existed. Its start
 was the routed ``7_eco.odb`` of release 1.2 with 45 spares placed in free
