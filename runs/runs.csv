@@ -44,3 +44,14 @@ R3,pvf_top,signoff,fdf5410,424.494x213.84,,,,0,,,,18839,electrical FAIL (slew); 
 C20,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,scan enable and test mode trees repaired with their case analysis lifted; ring lag 40.5 to 60.3 ps at SS and 20.8 to 33.3 ps at FF; 264 hold cells; signed off whole in R4; DRC seeds 11 and 23 judged no marker
 R4,pvf_sector,signoff,7f3f70e,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,release run of 1.2: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B10
 R4,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,release run of 1.2: SIGNOFF PASS; own checks pass; IR 1.321% VDD 1.370% VSS; layout equal to C20; DRC seeds 11 and 23 judged no marker
+C21,pvf_top,final,323d117,424.494x213.84,+37.4,0,+5.6,,,2671,,18842,C20 rebuilt at 4 threads: layout byte for byte equal to C20; setup from the flow's final report at SS and hold at FF read on the final extraction
+C22,pvf_top,final,323d117,424.494x213.84,+81.4,0,+0.3,,,2667,,18604,lock constraint of b056c0e (top synthesized again): 42 failing ends after placement; 204 clk leaf buffers; 287 hold cells
+C23,pvf_top,final,323d117,424.494x219.24,+37.0,0,-9.3,,,2571,,17903,partition views outline and die of B9 (top synthesized again): 23 failing ends after placement; 198 clk leaf buffers; 279 hold cells; hold at FF missed in shift
+C24,pvf_top,final,323d117,424.494x219.24,+109.2,0,+1.1,,,2636,,17850,both of C22 and C23: placement equal to C16 cell for cell; 114 clk leaf buffers; 255 hold cells
+C25,pvf_top,final,323d117,424.494x219.24,+29.4,0,+7.6,,,2583,,17825,C24's placement with the constraints of 1.2: 226 hold cells
+C26,pvf_top,cts,b056c0e,424.494x219.24,,,,,,,,,flow of 1.1 with placement seed 2 (change not kept): stopped at 83.6 ps ring lag against the 80 ps stop
+C27,pvf_top,final,b056c0e,424.494x219.24,+38.9,0,-15.0,,,2693,,18395,flow of 1.1 with placement seed 3 (change not kept): 58 failing ends after placement; 136 clk leaf buffers; 238 hold cells; hold at FF missed in shift
+C28,pvf_top,final,b056c0e,424.494x219.24,+69.1,0,+1.5,,,2589,,17958,flow of 1.1 with placement seed 4 (change not kept): 80 failing ends after placement; 110 clk leaf buffers; 294 hold cells
+C29,pvf_top,final,323d117,424.494x213.84,+44.2,0,+2.9,,,2603,,18242,flow of 1.2 with placement seed 2 (change not kept): 26 failing ends after placement; 116 clk leaf buffers; 286 hold cells
+C30,pvf_top,final,323d117,424.494x213.84,+36.1,0,+7.2,,,2679,,18825,flow of 1.2 with placement seed 3 (change not kept): 79 failing ends after placement; 119 clk leaf buffers; 288 hold cells
+C31,pvf_top,final,323d117,424.494x213.84,+44.1,0,+4.2,,,2662,,18685,flow of 1.2 with placement seed 4 (change not kept): 79 failing ends after placement; 169 clk leaf buffers; 221 hold cells

@@ -1,5 +1,5 @@
 ================================
-Top back end, runs C1 to C20
+Top back end, runs C1 to C31
 ================================
 
 .. ===========================================================================
@@ -54,6 +54,9 @@ C19   sign-off     333 ps slew  scan enable tree to the east forwarded         r
       (R3)                      clock's gate never repaired: no slew is        and ``test_mode`` lifted, 10% slew margin
                                 computed on a net held constant in both modes
 C20   sign-off     --           --                                             -- (run R4)
+C21   final        +37.4 ps     C20 again at 4 threads, byte for byte equal;   none (section 7)
+                                its 80 failing ends and 264 hold cells vary
+                                between placement draws (C22 to C31)
 ===== ============ ============ ============================================== =================================================
 
 2. Runs C1 to C5
@@ -429,11 +432,143 @@ Ring lag, shift        36.4 to 57.6 ps at SS,      40.5 to 60.3 ps at SS,
 Die                    424.494 x 213.840 um        424.494 x 213.840 um
 ====================== =========================== ===========================
 
-7. Not met or not checked
+7. Runs C21 to C31: placed and hold cells from C16 to C20
+=========================================================
+
+C20 (run R4) has 18,842 placed cells and 264 hold cells at the top against
+17,813 and 241 in C16 (run R2), although the 25 hold cells on the PLL's
+``lock`` went out. Its first setup repair after placement found 80 failing
+ends where C16's found one, and its ``clk`` tree has 165 leaf buffers
+against 114. These runs separate the changes of release 1.2 that reach the
+top. Each ran the top from its floorplan to the final layout at 4 threads
+on a copy of R4's build (partition B10, netlist and views), followed by
+``make hold-cells-top``. C22 takes the constraints of b056c0e, and C23 the
+partition views of B9 (run R2) with their outline and die; both were
+synthesized again. C26 to C28 ran the flow of b056c0e on a copy of R2's
+build, and C29 to C31 that of 323d117. They change only the global
+placement's random seed, through a change of
+``flow/pvf_top/global_place.tcl`` that the repository does not keep. Seed
+1, the default, gives C16 and C20.
+
+Cause. The thread count plays no part. C21, the flow of 323d117 at 4
+threads, gave a layout byte for byte equal to C20, from
+``3_global_place.def`` to ``final.def``. All 80 failing ends start at the
+three ``u_track_router.in_sector`` registers, which the port strip holds
+beside the west pins (x 12 to 13 um), and end at the router's partition
+counts (56), spill registers (16) and ``route_valid`` (8). Global placement
+put that logic 270 um east of them (``part_count`` at x 283 um in C20, at
+236 um in C16), and the path through the partition select carries the
+whole distance in one cycle::
+
+    C16  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    C20  [INFO RSZ-0094] Found 80 endpoints with setup violations.
+    C20          0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -193.547 |    -9443.8 |     80 | u_track_router.part_count\[7\]\[5\]$_SDFFE_PP0P_/D
+
+Taking back the lock constraint alone (C22) or the new outline and die
+alone (C23) gave 42 and 23 failing ends, and taking back both (C24) gave
+C16's placement cell for cell. The bumps, the M8 straps, the pins and the
+later stages therefore do not reach the placement. Neither change
+lengthens a path, since the spine and the partition pins stand where they
+stood relative to each other, and the lock constraint only swaps the
+inputs of one gate in synthesis. The placement gives another result for
+any small change of its inputs, and for another seed alone. The flow of 1.1
+gave 58 and 80 failing ends with seeds 3 and 4 (C27, C28), the latter on
+the same ``part_count`` path at -193.1 ps, and 1.2 gave 26, 79 and 79
+(C29 to C31). In each of these draws the failing ends start at ingress
+registers in the west strip (``in_sector``, or ``in_valid`` in C29) and end
+in the router's state. C16 is the one draw of seven in which these paths
+met.
+
+The ``clk`` tree follows the placement. C24 and C25, on C16's placement,
+have 114 leaf buffers like C16, and the other draws 110 to 204 in either
+release. C16's leaves are mostly ``BUFx10`` to ``BUFx24`` driving 25 to 30
+registers, and C20's are mostly ``BUFx8`` driving 17 to 21.
+
+The placement buffers rise by about 430 in every draw on the new die. The
+timing-driven global placement adds 7,113 to 7,278 buffers on it against
+6,688 to 6,853 on the old die, and a trial with the new outline and the
+old timing views gave 7,262, while the old outline with the new views gave
+6,787. The rise follows the outline, not the partition's timing. Its place
+wire after that step is about 1% longer (HPWL 195,552 against 193,646 um),
+and setup and hold are met at the end in every 1.2 draw. The rest of C20's
+rise is the setup repair after the tree, which removed 666 placement
+buffers in C16 and none in C20, because its buffering step was taken back.
+That step removed 612 and none in the 1.1 draws and 151, none and none in
+the 1.2 draws.
+
+Hold cells follow the placement and the tree as well. C16's 25 cells on
+``lock`` were 8 in class other (in front of the AND gate ahead of the
+synchronizers) and 17 in class data (behind it), so without them C16 had
+216 hold cells (data 127, other 63, boundary 12, shift 14), and C20 has 48
+more, 39 of them data. On C16's placement the stages of 1.2 after
+placement give 255 hold cells with the constraints
+of 1.1 (C24) and 226 with those of 1.2 (C25), which take the 25 cells on
+``lock`` out. The draws give 238 and 294 hold cells in 1.1 and 221 to 288
+in 1.2. C20's 39 more data cells are one more delay cell on each of the 39
+``trk_data`` inputs that the router reads: 117 cells against 78 in C16 and
+C25, and 103, 117 and 78 in the other 1.2 draws (70 and 76 in the 1.1
+draws). The shift pass at FF adds them. In shift the track inputs are
+timed from the register at the mean arrival of ``clk_scan``, and after the
+FF pass of ``func`` the worst of them read -8.3 ps on C20's global routes
+(C16 +13.1 ps, C30 -5.3 ps, C31 +8.4 ps). Whether they miss depends on
+where the tree puts the ingress registers against that mean, so it varies
+with the draw as well.
+
+The sort's reading of shift is void at the top. The functional
+constraints hold ``clk_scan`` at 0 and cut the paths through the
+partitions' scan inputs, and both stay in the timer when the script reads
+the shift constraints in the same session, so no top cell has a shift
+slack (0 of 241 in C16, 0 of 264 in C20). Its classes come from the pins
+and are right, but its counts of cells needed or removable at the top
+rest on ``func`` alone, those of ``runs/hold_cells.rst`` included.
+
+Fix. None. No setting, stage order, constraint or thread count of release
+1.2 causes the rise, and the 430 placement buffers come with the new die
+without a timing cost. The flow is unchanged.
+
+The figures of the runs are given in the following table. Failing ends are
+those of the first setup repair after placement, leaf buffers those of the
+``clk`` tree, placement buffers those that the timing-driven global
+placement adds, and hold cells are counted at FF on the final extraction.
+Hold at FF is the sign-off's for C16 and C20, and for the others the worst
+of both modes read by a script that the repository does not keep, on the
+final extraction with the FF views.
+
+===== ======================== ===== ====== ====== ====== ===== ===== ===== ===== ===== =========
+Run   Change against C20       Fail  Leaf   Place  Cells  Hold  Data  Other Bound Shift Hold, FF
+                                     bufs   bufs                                        (ps)
+===== ======================== ===== ====== ====== ====== ===== ===== ===== ===== ===== =========
+C16   release 1.1 (run R2)     1     114    6,738  17,813 241   144   71    12    14    +7.1
+C20   release 1.2 (run R4)     80    165    7,218  18,842 264   166   71    13    14    +5.4
+C21   4 threads                80    165    7,218  18,842 264   166   71    13    14    +5.6
+C22   lock constraint of 1.1   42    204    7,113  18,604 287   166   88    12    21    +0.3
+C23   outline and die of 1.1   23    198    6,688  17,903 279   186   68    12    13    -9.3
+C24   both of 1.1              1     114    6,738  17,850 255   144   74    23    14    +1.1
+C25   C24's placement, 1.2     1     114    6,738  17,825 226   144   59    12    11    +7.6
+      constraints
+C27   1.1, seed 3              58    136    6,853  18,395 238   129   82    15    12    -15.0
+C28   1.1, seed 4              80    110    6,811  17,958 294   183   83    15    13    +1.5
+C29   1.2, seed 2              26    116    7,247  18,242 286   183   75    18    10    +2.9
+C30   1.2, seed 3              79    119    7,278  18,825 288   190   81    13    4     +7.2
+C31   1.2, seed 4              79    169    7,185  18,685 221   132   69    12    8     +4.2
+===== ======================== ===== ====== ====== ====== ===== ===== ===== ===== ===== =========
+
+C26 (1.1, seed 2) stopped in the tree stage of 1.1, whose ring delay cells
+brought ``clk_ring`` to 83.6 ps behind ``clk`` at one partition, above the
+80 ps stop. No sign-off ran on any of these layouts, and nothing was
+checked beyond the flow's reports, the hold cell sort and the FF reading
+above. C23 and C27 miss hold at FF by 9.3 and 15.0 ps. Holding the router's partition select beside its ingress
+registers, where the specification places sector decode, would shorten
+the path that fails in most draws. It was not tried.
+
+8. Not met or not checked
 =========================
 
 The top's IR drop stood above 90% of its share in C13 and C16; the new
 bump plan takes it to 1.32% ``VDD`` and 1.37% ``VSS`` (C19, run R3). The
 sign-off's rtl check rests 531 of 8,922 compare points of the top on random
 cycles (C12), and each draw of the DRC deck sees a fifth of the windows. Mutation leaves
-two survivors at the top, both described in the test plan (section 7).
+two survivors at the top, both described in the test plan (section 7). The
+hold cell sort reads no shift slack at the top (section 7), and whether
+its shift reading of the partition carries exceptions over from ``func``
+was not checked.
