@@ -229,12 +229,20 @@ total                    66     27      73     28      241    105     264    150
 The 25 cells on the PLL's ``lock`` are gone: the constraints take ``lock``
 as an asynchronous level (specification, section 4), and its net reaches
 the two first stages through one placement buffer (``lock-readers``
-check). The top's 71 cells in front of logic gates (class other) were 46
-in C16 without the lock, and its data paths took 166 (121 into ``clk``
-registers, 45 into ``clk_ring`` registers, against 97 and 47). The top's
+check). In C16 those 25 were 8 cells in front of the AND gate ahead of
+the synchronizers (class other) and 17 behind it (class data), so C16
+without them had 63 cells in class other and 127 in class data. C20 has
+71 and 166 (121 into ``clk`` registers, 45 into ``clk_ring`` registers,
+against 80 and 47). The top's
 ``clk`` tree of C20 has 165 leaf buffers against 114 in C16, built on the
 new die after a placement whose first setup repair saw 80 failing ends
-where C16's saw one. Which of the two raised the count was not traced.
+where C16's saw one. Both follow the placement, which differs from draw to
+draw: on C16's placement the stages and constraints of 1.2 leave 226 hold
+cells, and other placement draws of both releases give 221 to 294
+(``runs/top_backend.rst``, section 7). The sort reads no shift slack at the
+top, because the functional constraints stop ``clk_scan`` in the same
+session, so the top's removable counts in this document rest on ``func``
+alone.
 The estimate's 150 removable cells were not turned into an ECO. The
 partition has seven more cells than B9, most on data paths into
 ``clk_ring`` registers for the shift window; its ring tree is about 35 ps
