@@ -28,6 +28,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 0
+
+# Timing-driven global placement leaves buffers at some ports, which
+# buffer_ports takes for port buffers, and setup repair may then remove
+# them. Ports left so get their buffer again.
+buffer_ports
 global_connect
 detailed_placement
 check_placement
