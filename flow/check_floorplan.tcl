@@ -80,7 +80,7 @@ set macros {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} {
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     }
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]

@@ -53,3 +53,13 @@ TAP_CELL      := TAPCELL_ASAP7_75t_L
 SCAN_LOCKUP   := DLLx1_ASAP7_75t_L
 SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 FILL_CELLS    := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# The Vt implants (LVT, SLVT) are drawn exactly over each cell's outline and
+# RVT draws none, so an RVT decap adds no implant shape beside any neighbour,
+# and the deck's one Vt rule (LVT over SLVT) cannot see it. DECAPx2b has
+# the width of DECAPx2 and is left out.
+DECAP_CELLS   := $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R)
+
+# A decap is placed only within this reach (um) of a tap in its own row,
+# under the 30 um from a well tie that the sign-off allows.
+DECAP_TAP_REACH := 25

@@ -40,6 +40,8 @@ SECTOR_ROUTE_SEED           ?= 0
 
 # Finish
 SECTOR_FILL_CELLS           ?= $(FILL_CELLS)
+SECTOR_DECAP_CELLS          ?= $(DECAP_CELLS)
+SECTOR_DECAP_TAP_REACH      ?= $(DECAP_TAP_REACH)
 
 # The tree builder's own limits are added by its hook.
 export FLOW_HOOK_CTS_LIMITS ?= $(CURDIR)/tools/pnr_cts_limits.tcl
@@ -48,7 +50,7 @@ export FLOW_HOOK_CTS_LIMITS ?= $(CURDIR)/tools/pnr_cts_limits.tcl
 # would enter the variable list of every recursive make and change the
 # placement stamps, which hash all SECTOR_ variables.
 SECTOR_BACKEND_VARIABLES := $(filter SECTOR_CTS_% SECTOR_MEMORY_% SECTOR_SETUP_% SECTOR_HOLD_% \
-  SECTOR_SHIFT_% SECTOR_ROUTE_% SECTOR_FILL_%,$(.VARIABLES))
+  SECTOR_SHIFT_% SECTOR_ROUTE_% SECTOR_FILL_% SECTOR_DECAP_%,$(.VARIABLES))
 SECTOR_BACKEND_SETTINGS = $(foreach v,$(sort $(SECTOR_BACKEND_VARIABLES)),$(v)=$($(v)))
 
 backend_env = $(sector_env) SLOW_LIBS='$(SS_CELL_LIBS) $(MACRO_LIBS)' \
@@ -104,13 +106,14 @@ $(SECTOR_DIR)/7_eco.def: $(STAMPS)/sector_eco.sha
 	@grep '^eco:' $(SECTOR_DIR)/logs/7_eco.log
 
 $(STAMPS)/sector_finish.sha: $(SECTOR_DIR)/7_eco.def FORCE
-	$(call stamp,$< $(FLOW_BASE) flow/pvf_sector/finish.tcl flow/pvf_sector/report_tree.tcl \
-	  $(SECTOR_FUNC_SDC) $(SECTOR_SHIFT_SDC),$(SECTOR_BACKEND_SETTINGS))
+	$(call stamp,$< $(FLOW_BASE) flow/pvf_sector/finish.tcl flow/common/decap_fill.tcl \
+	  flow/pvf_sector/report_tree.tcl $(SECTOR_FUNC_SDC) $(SECTOR_SHIFT_SDC),$(SECTOR_BACKEND_SETTINGS))
 
 SECTOR_FINAL_CORNERS := ss tt ff
 
 $(SECTOR_DIR)/8_final.def: $(STAMPS)/sector_finish.sha
 	@$(backend_env) $(call layout,flow/pvf_sector/finish.tcl,$(SECTOR_DIR)/logs/8_final.log)
+	@grep '^fill:' $(SECTOR_DIR)/logs/8_final.log
 	@for corner in $(SECTOR_FINAL_CORNERS); do \
 	  for mode in func shift; do \
 	    sdc=$(abspath $(SECTOR_FUNC_SDC)); test $$mode = func || sdc=$(abspath $(SECTOR_SHIFT_SDC)); \

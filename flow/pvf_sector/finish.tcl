@@ -4,6 +4,7 @@
 
 source $::env(FLOW_COMMON)/read_views.tcl
 source $::env(FLOW_COMMON)/hooks.tcl
+source $::env(FLOW_COMMON)/decap_fill.tcl
 
 set stage_dir  $::env(STAGE_DIR)
 set report_dir $stage_dir/reports
@@ -11,10 +12,12 @@ set report_dir $stage_dir/reports
 read_db $stage_dir/7_eco.odb
 
 # ----------------------------------------------------------------------------
-# Fill and checks
+# Decap, fill and checks
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(SECTOR_FILL_CELLS)
+# Decaps go into the routed layout, so the wiring stays as the ECO left it.
+fill_rows $::env(SECTOR_DECAP_CELLS) $::env(SECTOR_FILL_CELLS) $::env(SECTOR_DECAP_TAP_REACH) \
+    $report_dir/8_final_decap_drc.rpt
 global_connect
 check_placement
 check_antennas -report_file $report_dir/8_final_antenna.rpt
@@ -22,7 +25,7 @@ check_antennas -report_file $report_dir/8_final_antenna.rpt
 # The database and DEF are written before extraction, which drops the
 # router's patches from the session.
 save_stage 8_final
-write_verilog -remove_cells $::env(SECTOR_FILL_CELLS) $stage_dir/8_final.v
+write_verilog -remove_cells [concat $::env(SECTOR_FILL_CELLS) $::env(SECTOR_DECAP_CELLS)] $stage_dir/8_final.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
