@@ -208,13 +208,37 @@ proc place_decaps {block runs masters reach_um} {
 # Router check
 # ----------------------------------------------------------------------------
 
+# The layers that a decap draws on, with the cut layer above each
+proc master_layers {names} {
+    set layers {}
+    foreach name $names {
+        set master [[ord::get_db] findMaster $name]
+        set boxes [$master getObstructions]
+        foreach term [$master getMTerms] {
+            foreach pin [$term getMPins] {
+                lappend boxes {*}[$pin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            set layer [$box getTechLayer]
+            lappend layers [$layer getName]
+            if {[$layer getType] eq "ROUTING" && [$layer getUpperLayer] ne "NULL"} {
+                lappend layers [[$layer getUpperLayer] getName]
+            }
+        }
+    }
+    lsort -unique $layers
+}
+
 # Decaps carry M1 inside the cell, which can break spacing to routed pin
-# access. Each decap that a marker of the router's checker touches is taken
-# out, its sites get fill, and the check runs again until no marker touches
-# a decap. Returns the markers of the last check and the decaps taken out.
+# access. Each decap that a marker of the router's checker touches on one of
+# its layers is taken out, its sites get fill, and the check runs again
+# until no marker touches a decap. Returns the markers of the last check and
+# the decaps taken out.
 proc drop_flagged_decaps {block decap_cells fill_cells report rounds} {
     set dbu    [$block getDbUnitsPerMicron]
     set height [[[lindex [$block getRows] 0] getBBox] dy]
+    set layers [master_layers $decap_cells]
     set number {\s*([-0-9.]+)\s*}
     set dropped 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -223,10 +247,10 @@ proc drop_flagged_decaps {block decap_cells fill_cells report rounds} {
         set category [$block findMarkerCategory decap_check]
         set stored [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
         set stream [open $report]
-        set markers [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\)" [read $stream]]
+        set markers [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" [read $stream]]
         close $stream
-        if {[llength $markers] != 5 * $stored} {
-            error "read [expr {[llength $markers] / 5}] of the checker's $stored markers in $report"
+        if {[llength $markers] != 6 * $stored} {
+            error "read [expr {[llength $markers] / 6}] of the checker's $stored markers in $report"
         }
 
         set decaps [dict create]
@@ -236,7 +260,10 @@ proc drop_flagged_decaps {block decap_cells fill_cells report rounds} {
             }
         }
         set flagged [dict create]
-        foreach {match x0 y0 x1 y1} $markers {
+        foreach {match x0 y0 x1 y1 layer} $markers {
+            if {$layer ni $layers} {
+                continue
+            }
             lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
             dict for {y insts} $decaps {
                 if {$y > $y1 || $y + $height < $y0} {

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_COMMON)/read_views.tcl
 source $::env(FLOW_COMMON)/hooks.tcl
+source $::env(FLOW_COMMON)/decap_fill.tcl
 
 read_db $::env(STAGE_DIR)/6_route.odb
 set_dont_use $::env(LAYOUT_DONT_USE)
@@ -14,10 +15,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Fill
+# Decap and fill
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+fill_rows $::env(DECAP_CELLS) $::env(FILL_CELLS) $::env(DECAP_TAP_REACH) \
+    $::env(STAGE_DIR)/reports/final_decap_drc.rpt
 global_connect
 check_placement
 
@@ -28,7 +30,7 @@ check_placement
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage final
-write_verilog $::env(STAGE_DIR)/final.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)] $::env(STAGE_DIR)/final.v
 source $::env(TOP_FLOW)/keepout.tcl
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)

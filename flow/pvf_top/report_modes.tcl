@@ -67,7 +67,7 @@ if {$mode eq "func"} {
             set kind macros
         } elseif {[string match TAPCELL* $name]} {
             set kind taps
-        } elseif {[string match FILLER* $name]} {
+        } elseif {[regexp {^(FILLER|DECAP)} $name]} {
             continue
         } else {
             set kind cells

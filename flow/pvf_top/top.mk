@@ -173,15 +173,18 @@ $(TOP_DIR)/6_route.def: $(STAMPS)/top_route.sha
 # ----------------------------------------------------------------------------
 
 TOP_FINISH_FILES := $(TOP_COMMON) $(addprefix flow/pvf_top/,finish.tcl keepout.tcl report_modes.tcl \
-                    report_tree.tcl) \
+                    report_tree.tcl) flow/common/decap_fill.tcl \
                     $(wildcard $(FLOW_HOOK_REPORT_PATHS))
 
 $(STAMPS)/top_finish.sha: $(TOP_DIR)/6_route.def FORCE
-	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_FINISH_FILES),$(TOP_SETTINGS) $(FILL_CELLS))
+	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_FINISH_FILES),$(TOP_SETTINGS) $(FILL_CELLS) \
+	  $(DECAP_CELLS) $(DECAP_TAP_REACH))
 
 $(TOP_DIR)/final.def: $(STAMPS)/top_finish.sha
-	@$(top_env) FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	@$(top_env) FILL_CELLS='$(FILL_CELLS)' DECAP_CELLS='$(DECAP_CELLS)' DECAP_TAP_REACH=$(DECAP_TAP_REACH) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(call layout,flow/pvf_top/finish.tcl,$(TOP_DIR)/logs/7_finish.log)
+	@grep '^fill:' $(TOP_DIR)/logs/7_finish.log
 	@cat $(TOP_DIR)/reports/final_keepout.txt
 	$(call top_reports,final,$(abspath $(TOP_DIR))/final.spef)
 
