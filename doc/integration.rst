@@ -342,7 +342,47 @@ Path                                  Contents
                                       the run
 ===================================== ========================================================
 
-8. Estimates
+8. Spare cells and fill
+=======================
+
+Both levels carry islands of spare cells in their base layers for a fix
+in metal alone, as the specification gives in section 11. Each island
+holds one INVx2, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1,
+XOR2x2, AO22x1, SDFHx1, TIEHIx1 and TIELOx1, with every input on the net
+``spare_iNN_low`` of its own tie-low cell ``spare_iNN_tie`` and every output
+open. The islands stand in rows across each level as the following table
+gives, by the place of their tie cell in the level's own coordinates (um,
+rounded). Every island spans about 3 x 1 um around that place.
+
+=========== ================ ==========================================================
+Level       Row (y, um)      Islands at x (um)
+=========== ================ ==========================================================
+pvf_sector  1 to 2           13, 45, 77
+pvf_sector  19               1, 29, 61, 93
+pvf_sector  35               12, 45, 77
+pvf_sector  52               12, 28, 61, 62, 93
+pvf_sector  70               13, 45, 78
+pvf_top     77 to 78         16, 83, 150, 218, 284, 351, 409
+pvf_top     96 to 97         15, 49, 116, 183, 251, 317, 385
+pvf_top     116              16, 83, 150, 284, 351, 409
+pvf_top     127              227 (east of the PLL's halo)
+pvf_top     136              15, 49, 116, 183, 250, 317, 384
+=========== ================ ==========================================================
+
+Every logic cell lies within 20 um (x plus y) of a spare of each type in
+the partition, and within 30 um in the top's spine. The hand-off lists
+every spare of each level with its island, type, cell, place and
+orientation (``pvf_sector/pvf_sector_spares.csv``,
+``pvf_top/pvf_top_spares.csv``). A spare that a change uses keeps its
+place, and the change is judged with the sign-off's frozen check of the
+base layers (``make metal-eco``, ``runs/metal_eco.rst``).
+
+The free row sites of both levels hold the kit's decap cells (RVT, from
+``DECAPx10`` down to ``DECAPx1``) within 25 um of a tap of their row, and
+filler cells in the rest. Decap and filler cells are left out of the
+netlists.
+
+9. Estimates
 ============
 
 Several figures rest on models that stand in for parts not yet
@@ -366,8 +406,8 @@ IR sources         the sign-off draws each partition's current at   top IR drop
 Run R4 gives 212.3 mW at TT for the block and 25.5 mW for a partition, of
 which 23.8 mW is the memories' typical-only figure.
 
-9. Known weaknesses
-===================
+10. Known weaknesses
+====================
 
 The block meets its targets with the weaknesses given in the following
 table. All but the Liberty views are described in the run records under

@@ -1,6 +1,6 @@
-===========================================
-Metal-only change on spares, runs M1 and M2
-===========================================
+=================================================
+Metal-only change on spares, runs M1, M2 and M3
+=================================================
 
 .. ===========================================================================
 .. metal_eco.rst  first rounds of the metal-only change stage
@@ -26,8 +26,8 @@ cut first.
 ``signoff/pvf_sector_metal_eco.toml``, which keeps the base layers (cells
 and fill in their places), the pins and the outline against the start.
 
-Both runs were made with the flow at 4 threads and the sign-off at 4 jobs,
-and are given in the following table.
+The runs were made with the flow at 4 threads and the sign-off at 3 or 4
+jobs, and are given in the following table.
 
 ===== ===================================== ========== ============ ====== =======
 Run   Start                                 Statements Nets touched Frozen Routing
@@ -36,12 +36,23 @@ M1    release 1.2 partition with three      57         21           PASS   PASS
       islands added by hand (scratch)
 M2    partition with the spare stage        52         20           PASS   PASS
       (commit 42aefd4)
+M3    release layout B12, spares and decap  52         20           PASS   PASS
+      fill (commit d160357)
 ===== ===================================== ========== ============ ====== =======
 
 M1 was made to develop the stage before the spare stage existed. Its start
 was the routed ``7_eco.odb`` of release 1.2 with 45 spares placed in free
 rows by a throwaway script and routed, then filled by the partition's
-``finish.tcl``. It is not kept. M2 is the trial on the real spares.
+``finish.tcl``. It is not kept. M2 is the trial on the real spares. M3
+repeats M2's patch on the partition of release 1.3 (B12, the layout that run
+R5 rebuilt, with the same DEF SHA-256), whose free rows hold decap cells;
+its layout before the finish stage is M2's (the ECO stage's DEF has the
+same SHA-256), so every net and pin that the patch names exists there. The stage's netlist now leaves the decap cells
+out as it does the filler cells. M3 read 0 router violations, 38,361 cells
+before and after, and in the sign-off the figures of M2: cells_added 2,
+cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 20, signal
+wire length 76,111 um, 143,226 vias, frozen 3 of 3 items and routing 6 of
+6 items passed.
 
 2. Trial patch (M2)
 ===================
@@ -168,7 +179,7 @@ again the flag of the instance and of both nets of every edited pin.
 ===================
 
 - Only the frozen and routing checks were run. Timing, electrical, equiv,
-  rtl, structure, power, IR, drc and lvs were not run on M1 or M2. The
+  rtl, structure, power, IR, drc and lvs were not run on M1, M2 or M3. The
   trial changes the function on purpose, so equiv and rtl would fail, and
   the timing of its chain was not read.
 - A round that changes the function must point ``files.synth`` of the
@@ -179,5 +190,3 @@ again the flag of the instance and of both nets of every edited pin.
 - The stage is set up for the partition alone. ``LEVEL=pvf_top`` stops with
   "no settings": the top's start, GDS rule and sign-off configuration for
   such a round are not written.
-- The spare mix has no MAJ cell, so the trial uses the 13 types that the
-  spare stage places.

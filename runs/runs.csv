@@ -57,3 +57,4 @@ C28,pvf_top,final,b056c0e,424.494x219.24,+69.1,0,+1.5,,,2589,,17958,flow of 1.1 
 C29,pvf_top,final,323d117,424.494x213.84,+44.2,0,+2.9,,,2603,,18242,flow of 1.2 with placement seed 2 (change not kept): 26 failing ends after placement; 116 clk leaf buffers; 286 hold cells
 C30,pvf_top,final,323d117,424.494x213.84,+36.1,0,+7.2,,,2679,,18825,flow of 1.2 with placement seed 3 (change not kept): 79 failing ends after placement; 119 clk leaf buffers; 288 hold cells
 C31,pvf_top,final,323d117,424.494x213.84,+44.1,0,+4.2,,,2662,,18685,flow of 1.2 with placement seed 4 (change not kept): 79 failing ends after placement; 169 clk leaf buffers; 221 hold cells
+M3,pvf_sector,metal eco,d160357,96.12x71.82,,,,,0,,,,trial patch of M2 on the release layout B12 (spares and decap fill); 20 nets rerouted; cells added 2 (tie spares) removed 0 resized 0 moved 0; frozen and routing PASS; timing not run

@@ -14,7 +14,7 @@ ifeq ($(LEVEL),pvf_sector)
 METAL_ECO_START    ?= $(SECTOR_DIR)/8_final.odb
 METAL_ECO_FINAL    := 8_final
 metal_eco_env       = $(sector_env) ECO_MIN_LAYER=$(SECTOR_MIN_LAYER) ECO_MAX_LAYER=$(SECTOR_MAX_LAYER) \
-  ECO_FILL_CELLS='$(SECTOR_FILL_CELLS)'
+  ECO_FILL_CELLS='$(SECTOR_FILL_CELLS) $(SECTOR_DECAP_CELLS)'
 else
 $(if $(filter metal-eco signoff-metal-eco,$(MAKECMDGOALS)),$(error metal-eco: no settings for LEVEL=$(LEVEL)))
 endif
