@@ -63,6 +63,10 @@ export TOP_SPARE_SPREAD     ?= 3
 export TOP_TREE_SKEW        ?= 20
 export TOP_HOLD_MARGIN      ?= 5
 
+# Hold margin of the repair on the extracted routes, in ps. The flow's
+# extraction reads hold at FF within about 1 ps of the sign-off's.
+export TOP_ECO_HOLD_MARGIN  ?= 2
+
 # The platform's narrow cells stay barred for pin access, except the delay
 # cells, which give hold repair several buffers' delay in one cell (as in
 # the partition).

@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)/read_views.tcl
 source $::env(FLOW_COMMON)/hooks.tcl
 source $::env(FLOW_COMMON)/decap_fill.tcl
 
-read_db $::env(STAGE_DIR)/6_route.odb
+read_db $::env(STAGE_DIR)/6_eco.odb
 set_dont_use $::env(LAYOUT_DONT_USE)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)

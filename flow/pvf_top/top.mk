@@ -178,6 +178,28 @@ $(TOP_DIR)/6_route.def: $(STAMPS)/top_route.sha
 	@cat $(TOP_DIR)/reports/6_route.txt
 
 # ----------------------------------------------------------------------------
+# Hold repair on the extracted routes
+# ----------------------------------------------------------------------------
+
+TOP_ECO_FILES := $(TOP_COMMON) flow/pvf_top/eco.tcl
+
+$(STAMPS)/top_eco.sha: $(TOP_DIR)/6_route.def FORCE
+	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_FILES),$(TOP_SETTINGS) $(LAYOUT_DONT_USE))
+
+# $(call top_eco,SS|FF,ss|ff,mode,in,out)
+define top_eco
+@$(call top_corner_env,$(1),$(2)) ECO_CORNER=$(1) ECO_MODE=$(3) ECO_IN=$(4) ECO_OUT=$(5) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(call layout,flow/pvf_top/eco.tcl,$(TOP_DIR)/logs/6_eco_$(2)_$(3).log)
+endef
+
+# Shift first, whose ring paths have the least hold at FF, then func
+$(TOP_DIR)/6_eco.def: $(STAMPS)/top_eco.sha
+	$(call top_eco,FF,ff,shift,6_route,6_eco_shift)
+	$(call top_eco,FF,ff,func,6_eco_shift,6_eco)
+	@grep -h '^eco at' $(TOP_DIR)/logs/6_eco_ff_shift.log $(TOP_DIR)/logs/6_eco_ff_func.log
+
+# ----------------------------------------------------------------------------
 # Fill, extraction and final views
 # ----------------------------------------------------------------------------
 
@@ -185,7 +207,7 @@ TOP_FINISH_FILES := $(TOP_COMMON) $(addprefix flow/pvf_top/,finish.tcl keepout.t
                     report_tree.tcl) flow/common/decap_fill.tcl \
                     $(wildcard $(FLOW_HOOK_REPORT_PATHS))
 
-$(STAMPS)/top_finish.sha: $(TOP_DIR)/6_route.def FORCE
+$(STAMPS)/top_finish.sha: $(TOP_DIR)/6_eco.def FORCE
 	$(call stamp,$< $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_FINISH_FILES),$(TOP_SETTINGS) $(FILL_CELLS) \
 	  $(DECAP_CELLS) $(DECAP_TAP_REACH))
 
@@ -238,9 +260,10 @@ signoff-top: $(TOP_DIR)/final.gds
 signoff-top-timing: $(TOP_DIR)/final.def
 	signoff run signoff/pvf_top.toml --only slack,electrical --out $(BUILD)/signoff/pvf_top.timing -j 4
 
-.PHONY: cts-top route-top finish-top gds-top
+.PHONY: cts-top route-top eco-top finish-top gds-top
 cts-top: $(TOP_DIR)/5_cts.def
 route-top: $(TOP_DIR)/6_route.def
+eco-top: $(TOP_DIR)/6_eco.def
 finish-top: $(TOP_DIR)/final.def
 gds-top: $(TOP_DIR)/final.gds
 
