@@ -289,7 +289,7 @@ File                        Corner     Mode   Contents
 ``LEVEL.gds``               --         --     routed layout
 ``LEVEL.lef``               --         --     physical abstract
 ``LEVEL_{ss,tt,ff}.lib``    SS, TT, FF func   timing model, one file a corner
-``LEVEL.v``                 --         --     final netlist, scan chains stitched
+``LEVEL.v``                 --         --     final netlist, scan chains stitched, no fill or decap cells
 ``LEVEL_{ss,tt,ff}.spef``   SS, TT, FF --     extracted parasitics, one file a corner
 ``LEVEL_func.sdc``          --         func   constraints, resolved from the layout
 ``LEVEL_shift.sdc``         --         shift  constraints, resolved from the layout

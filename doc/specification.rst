@@ -412,6 +412,14 @@ The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is shared as 1% inside
 a partition and 2% at the top, because the drops of the two levels add.
 ``VDDA`` has 2% at the top. Drop is computed from the bump positions.
 
+Every free site of the rows at both levels holds a decap cell
+(``DECAPx1`` to ``DECAPx10``, RVT) or a filler cell, and the taps stay. A
+decap is placed only within 25 um of a tap of its own row, and the rest
+takes filler cells. Decaps go into the routed layout, and one that the
+router's checker flags against the wiring is replaced by fill. Decap and
+filler cells are physical only, so they are left out of the netlists and
+of the utilization.
+
 8. Test
 =======
 

@@ -44,3 +44,5 @@ R3,pvf_top,signoff,fdf5410,424.494x213.84,,,,0,,,,18839,electrical FAIL (slew); 
 C20,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,scan enable and test mode trees repaired with their case analysis lifted; ring lag 40.5 to 60.3 ps at SS and 20.8 to 33.3 ps at FF; 264 hold cells; signed off whole in R4; DRC seeds 11 and 23 judged no marker
 R4,pvf_sector,signoff,7f3f70e,96.12x71.82,+64.7,0,+3.4,0,0,2624,52.1,15624,release run of 1.2: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B10
 R4,pvf_top,signoff,7f3f70e,424.494x213.84,+50.6,0,+5.4,0,0,2671,,18842,release run of 1.2: SIGNOFF PASS; own checks pass; IR 1.321% VDD 1.370% VSS; layout equal to C20; DRC seeds 11 and 23 judged no marker
+B11,pvf_sector,signoff --only,dd9efc0,96.12x71.82,,,,0,0,2624,52.1,15624,decap fill after the ECO stage: 14674 RVT decaps on 95.4% of the free row area; placement routing grid drc lvs pass; wiring unchanged
+C21,pvf_top,signoff --only,cb3d72d,424.494x213.84,,,,0,0,2608,,18290,decap fill after routing: 75506 RVT decaps on 99.0% of the free row area; placement routing grid lvs and drc pass; final.v without fill
