@@ -58,3 +58,5 @@ C29,pvf_top,final,323d117,424.494x213.84,+44.2,0,+2.9,,,2603,,18242,flow of 1.2 
 C30,pvf_top,final,323d117,424.494x213.84,+36.1,0,+7.2,,,2679,,18825,flow of 1.2 with placement seed 3 (change not kept): 79 failing ends after placement; 119 clk leaf buffers; 288 hold cells
 C31,pvf_top,final,323d117,424.494x213.84,+44.1,0,+4.2,,,2662,,18685,flow of 1.2 with placement seed 4 (change not kept): 79 failing ends after placement; 169 clk leaf buffers; 221 hold cells
 M3,pvf_sector,metal eco,d160357,96.12x71.82,,,,,0,,,,trial patch of M2 on the release layout B12 (spares and decap fill); 20 nets rerouted; cells added 2 (tie spares) removed 0 resized 0 moved 0; frozen and routing PASS; timing not run
+B11,pvf_sector,signoff --only,dd9efc0,96.12x71.82,,,,0,0,2624,52.1,15624,decap fill after the ECO stage: 14674 RVT decaps on 95.4% of the free row area; placement routing grid drc lvs pass; wiring unchanged
+C32,pvf_top,signoff --only,cb3d72d,424.494x213.84,,,,0,0,2608,,18290,decap fill after routing: 75506 RVT decaps on 99.0% of the free row area; placement routing grid lvs and drc pass; final.v without fill
