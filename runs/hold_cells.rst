@@ -247,3 +247,34 @@ The estimate's 150 removable cells were not turned into an ECO. The
 partition has seven more cells than B9, most on data paths into
 ``clk_ring`` registers for the shift window; its ring tree is about 35 ps
 deeper in B10.
+
+6. Release 1.3 layouts (B12, C33)
+=================================
+
+The sort now reads each mode but ``func`` in a session of its own, which
+writes its slacks for the session of ``func`` (``HOLD_MODE_ONLY``,
+``HOLD_SLACK_DIR``), so the top's ``shift`` slack is read at last. The
+partition's figures are the same with either reading. The classes at FF on
+the layouts of release 1.3 (spare islands, decap fill, the top's repair on
+extracted routes) are given in the following table, against C20 read the
+old way.
+
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+Class                    B10    of them B12    of them C20    of them C33    of them
+                                remov.         remov.         remov.         remov.
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+shift, across leaves     8      0       7      0       14     1       13     5
+data                     29     0       27     1       166    86      286    141
+memory                   0      0       13     0       0      0       0      0
+other                    22     18      22     18      71     50      88     66
+boundary                 14     10      12     3       13     13      41     22
+total                    73     28      81     22      264    150     428    234
+======================== ====== ======= ====== ======= ====== ======= ====== =======
+
+The top's rise follows its placement draw: before its repair on global
+routes, 128 ends missed hold at FF in ``func`` against 53 in C20, 79 of
+them outputs of ``u_sector_5`` and ``u_sector_1`` into the summing and
+merge registers, whose ``clk`` branch comes late in this draw
+(``runs/top_backend.rst``, section 8). The partition's 13 memory cells pad
+register file pins in B12, which needed none in B10. No ECO removes the
+cells that the estimate reads as removable.

@@ -561,7 +561,68 @@ above. C23 and C27 miss hold at FF by 9.3 and 15.0 ps. Holding the router's part
 registers, where the specification places sector decode, would shorten
 the path that fails in most draws. It was not tried.
 
-8. Not met or not checked
+8. Runs C33 and R5: spare islands, decap fill and hold on extracted routes
+==========================================================================
+
+C33 is the top of release 1.3: 28 spare islands placed after global
+placement (``runs/spares.rst``), decap fill after routing
+(``runs/decap_fill.rst``), ``buffer_ports`` again after setup repair and a
+hold repair on the extracted routes. Run R5, the first clean checkout
+of the islands and the fill (commit d160357), signed the partition off but
+failed the top's slack check:
+
+.. code-block:: text
+
+    FAIL  slack        35 of 36 items passed, 128 s
+            fail hold/shift/FF: -0.001523 ns (at least 0), u_top_ring.kern_update[3]$_DFFE_PP_/QN
+            to u_vertex_find.kern_bank[3]$_DFF_P_/D; 3 of 6006 endpoints miss, by 0.003108 ns in all
+
+The repair on global routes had left that end at +5.8 ps in shift at FF,
+and the routes came out longer on the capture side. The top had no repair
+after routing, unlike the partition (its stage ``7_eco``). The new stage
+``6_eco`` (``flow/pvf_top/eco.tcl``) extracts the routed top in a session
+of one corner and one mode, shift and then func at FF, pads the ends under
+2 ps and routes only the touched nets again:
+
+.. code-block:: text
+
+    eco at FF, shift: hold -1.5 ps before, 4.9 ps after on the extracted routes, setup 1288.9 ps before, 8 cells added
+    eco at FF, func: hold 7.3 ps, setup 273.9 ps, nothing to repair
+
+The flow's extraction read the same -1.5 ps as the sign-off, and the
+sign-off's slack, electrical, routing, placement and clocks checks passed on
+the repaired layout before run R6 was started. R5 was stopped after its
+top ir check (3 of 3 passed), before drc.
+
+The top's hold cells rose from 264 (C20) to 428, by class in the following
+table (FF, ``make hold-cells-top``).
+
+============================ ====== ======
+Class                        C20    C33
+============================ ====== ======
+shift (across leaves)        14     13
+data                         166    286
+boundary                     13     41
+other                        71     88
+Total                        264    428
+============================ ====== ======
+
+Before the hold repair on global routes, 128 ends of ``func`` missed hold
+at FF in C33 against 53 in C20 (same stage, same reading). Both have the 39
+track inputs into their port registers. The other 79 of C33 are outputs of
+``u_sector_5`` (58 histogram and 18 score bits) and ``u_sector_1`` into the
+summing and merge registers, worst -17.8 ps at
+``u_hist_sum.data_in[328]``. On the global routes of that stage, the
+``clk`` tree of this placement reaches
+those registers at 409.8 ps at FF, through a branch with a 73 ps stage
+(``clkbuf_5_1__f__03426_``, 49.7 fF), while it reaches the partition's
+clock pin at 237.2 ps; with the partition's own tree and clock-to-output
+the data arrive at 380.8 ps. Section 7 shows that such shifts follow the
+draw of placement, which the islands changed. The repair adds 226 cells in
+``func`` and 194 in ``shift`` at FF (124 and 140 in C20). No change of the
+tree was tried for release 1.3.
+
+9. Not met or not checked
 =========================
 
 The top's IR drop stood above 90% of its share in C13 and C16; the new

@@ -17,7 +17,8 @@
 # Writes HOLD_REPORT (one line per cell, tab separated) and prints a summary
 # that starts with 'hold cells:'.
 #
-# Environment: STAGE_DB, SPEF, FUNC_SDC, SHIFT_SDC, CORNER_LIBS and the
+# Environment: STAGE_DB, SPEF, FUNC_SDC, SHIFT_SDC, HOLD_SLACK_DIR,
+# HOLD_MODE_ONLY (a mode's own session), CORNER_LIBS and the
 # views of read_views.tcl; HOLD_PREFIX (hold), HOLD_REPORT.
 
 source $::env(FLOW_COMMON)/read_views.tcl
@@ -188,10 +189,32 @@ proc pin_domain {inst} {
     return "-"
 }
 
+# Constraints read into a session stay there (case analysis, false paths),
+# so each mode but func is read in a session of its own (HOLD_MODE_ONLY),
+# which writes its slacks to HOLD_SLACK_DIR for the session of func.
 array set slack {}
 array set delay {}
 array set domain {}
+set only [expr {[info exists ::env(HOLD_MODE_ONLY)] ? $::env(HOLD_MODE_ONLY) : ""}]
+if {$only ne ""} {
+    set modes [list $only]
+}
 foreach mode $modes {
+    set slack_file $::env(HOLD_SLACK_DIR)/slack_$mode.txt
+    if {$only eq "" && $mode ne "func"} {
+        set stream [open $slack_file]
+        foreach line [split [string trim [read $stream]] "\n"] {
+            lassign $line name value
+            set slack($name,$mode) $value
+        }
+        close $stream
+        foreach inst $cells {
+            if {![info exists slack([$inst getName],$mode)]} {
+                error "hold cells: no $mode slack of [$inst getName] in $slack_file"
+            }
+        }
+        continue
+    }
     if {$mode eq "ring"} {
         read_level_mode shift
         set_clock_latency -source -late $ring_late -clock [get_clocks clk_scan] [get_ports clk_ring]
@@ -199,6 +222,10 @@ foreach mode $modes {
         read_level_mode $mode
     }
     sta::find_timing
+    if {$only ne ""} {
+        file mkdir $::env(HOLD_SLACK_DIR)
+        set stream [open $slack_file w]
+    }
     foreach inst $cells {
         set name [$inst getName]
         set out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -209,6 +236,10 @@ foreach mode $modes {
             set s 1e9
         }
         set slack($name,$mode) $s
+        if {$only ne ""} {
+            puts $stream "$name $s"
+            continue
+        }
         if {$mode eq "func"} {
             set source [chain_source $inst]
             set from "-"
@@ -228,6 +259,12 @@ foreach mode $modes {
             set delay($name) $d
         }
     }
+}
+
+if {$only ne ""} {
+    close $stream
+    puts "hold cells: $only slacks of [llength $cells] cells written"
+    exit
 }
 
 # ----------------------------------------------------------------------------
