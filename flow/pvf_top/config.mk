@@ -67,6 +67,11 @@ export TOP_HOLD_MARGIN      ?= 5
 # extraction reads hold at FF within about 1 ps of the sign-off's.
 export TOP_ECO_HOLD_MARGIN  ?= 2
 
+# Hold uncertainty of the constraints, and what the registers behind the
+# input ports take on top of it in that repair, in ps.
+export TOP_CLOCK_HOLD_UNCERTAINTY ?= 8
+export TOP_ECO_PORT_HOLD    ?= 15
+
 # The platform's narrow cells stay barred for pin access, except the delay
 # cells, which give hold repair several buffers' delay in one cell (as in
 # the partition).
