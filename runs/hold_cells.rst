@@ -263,18 +263,24 @@ old way.
 Class                    B10    of them B12    of them C20    of them C33    of them
                                 remov.         remov.         remov.         remov.
 ======================== ====== ======= ====== ======= ====== ======= ====== =======
-shift, across leaves     8      0       7      0       14     1       13     5
-data                     29     0       27     1       166    86      286    141
+shift, across leaves     8      0       7      0       14     1       20     11
+shift, same leaf         0      0       0      0       0      0       27     25
+data                     29     0       27     1       166    86      294    150
 memory                   0      0       13     0       0      0       0      0
 other                    22     18      22     18      71     50      88     66
-boundary                 14     10      12     3       13     13      41     22
-total                    73     28      81     22      264    150     428    234
+boundary                 14     10      12     3       13     13      42     23
+total                    73     28      81     22      264    150     471    275
 ======================== ====== ======= ====== ======= ====== ======= ====== =======
 
 The top's rise follows its placement draw: before its repair on global
 routes, 128 ends missed hold at FF in ``func`` against 53 in C20, 79 of
 them outputs of ``u_sector_5`` and ``u_sector_1`` into the summing and
 merge registers, whose ``clk`` branch comes late in this draw
-(``runs/top_backend.rst``, section 8). The partition's 13 memory cells pad
-register file pins in B12, which needed none in B10. No ECO removes the
-cells that the estimate reads as removable.
+(``runs/top_backend.rst``, section 8). The repair on extracted routes adds
+59 more: 8 for the end that failed in run R5 and 51 from the extra hold
+that it gives the registers behind the input ports. That extra applies to
+every path into those registers, so it also padded scan paths into them
+(the 27 same-leaf and some of the across-leaf shift cells), which the
+sort reads as removable. The partition's 13 memory cells pad register file
+pins in B12, which needed none in B10. No ECO removes the cells that the
+estimate reads as removable.

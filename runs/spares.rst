@@ -14,8 +14,10 @@ islands of spare cells in their base layers, placed by the stage
 ``3_spares`` after global placement (``flow/common/spares.tcl``), with the
 decap fill of ``runs/decap_fill.rst`` in their finish stages. The mix and
 the rules are given in the specification, section 11. B12 and C33 are the
-layouts of commit d160357, which run R5 rebuilt from a clean checkout
-(``runs/release_r5.rst``).
+layouts of commit 38f45bd, which run R7 rebuilt from a clean checkout
+(``runs/release_r7.rst``). The islands were first placed at commit d160357
+(run R5), and the later changes of the top's flow came after the islands'
+stage, so their places are the same.
 
 The islands per level, as the flow prints them, are given below.
 
@@ -87,8 +89,8 @@ Limit                                    20                      30
 ========= =================== ========== ============ ========== ============
 
 The partition holds 234 spares and 18 input ties, 1.48% and 0.11% of its
-15,818 placed cells, and the top 364 spares and 28 input ties, 1.93% and
-0.15% of its 18,886. A session on the final databases read every spare gate
+15,818 placed cells, and the top 364 spares and 28 input ties, 1.92% and
+0.15% of its 18,937. A session on the final databases read every spare gate
 and tie cell as do-not-touch (234 of 234 in the partition, 364 of 364 at
 the top) and no spare flop as such.
 

@@ -561,8 +561,8 @@ above. C23 and C27 miss hold at FF by 9.3 and 15.0 ps. Holding the router's part
 registers, where the specification places sector decode, would shorten
 the path that fails in most draws. It was not tried.
 
-8. Runs C33 and R5: spare islands, decap fill and hold on extracted routes
-==========================================================================
+8. Runs C33, R5 and R6: spare islands, decap fill and hold on extracted routes
+==============================================================================
 
 C33 is the top of release 1.3: 28 spare islands placed after global
 placement (``runs/spares.rst``), decap fill after routing
@@ -591,20 +591,49 @@ of one corner and one mode, shift and then func at FF, pads the ends under
 
 The flow's extraction read the same -1.5 ps as the sign-off, and the
 sign-off's slack, electrical, routing, placement and clocks checks passed on
-the repaired layout before run R6 was started. R5 was stopped after its
-top ir check (3 of 3 passed), before drc.
+the repaired layout. R5 was stopped after its top ir check (3 of 3 passed),
+before drc.
 
-The top's hold cells rose from 264 (C20) to 428, by class in the following
-table (FF, ``make hold-cells-top``).
+Run R6 (clean checkout of 9a032ea) was stopped in the partition's sign-off,
+because the project's flat check failed on the same layout in the working
+build:
+
+.. code-block:: text
+
+    shift  ss   setup WNS     518.1 ps  TNS         0.0 ps  hold WNS      -2.7 ps  TNS        -2.7 ps
+    shift  ff   setup WNS    1299.3 ps  TNS         0.0 ps  hold WNS      -6.9 ps  TNS       -40.9 ps
+
+All ten misses run from ``trk_data`` to the track router's input registers.
+The port budgets count from the mean clock arrival at the registers. Timed
+flat, that mean takes in the partitions' registers, and the reference
+register that it picks (``u_sector_0/u_ring.wgt_coef[181]``, 296.6 ps at
+FF) stands 11.7 ps before the one of the top alone
+(``u_score_merge.u_east.lane_data[23]``, 308.3 ps), so the same path reads
++4.7 ps at the top and -6.9 ps flat. The repair on extracted routes now
+gives the clock pins of the registers behind the input ports 15 ps more
+hold uncertainty in its sessions (583 pins):
+
+.. code-block:: text
+
+    eco at FF, shift: hold -10.1 ps before, 3.0 ps after on the extracted routes, setup 1288.9 ps before, 51 cells added
+    eco at FF, func: hold 3.0 ps, setup 273.9 ps, nothing to repair
+
+Flat timing then reads hold +2.4 ps at FF and +13.0 ps at SS in shift,
+and +2.4 and +16.1 ps in func, and the sign-off's slack check passes on the
+top. Run R7 (clean checkout of 38f45bd) is the release run of this layout.
+
+The top's hold cells rose from 264 (C20) to 471, by class in the following
+table (FF, ``make hold-cells-top``, shift read in a session of its own).
 
 ============================ ====== ======
 Class                        C20    C33
 ============================ ====== ======
-shift (across leaves)        14     13
-data                         166    286
-boundary                     13     41
+shift (across leaves)        14     20
+shift (same leaf)            0      27
+data                         166    294
+boundary                     13     42
 other                        71     88
-Total                        264    428
+Total                        264    471
 ============================ ====== ======
 
 Before the hold repair on global routes, 128 ends of ``func`` missed hold
@@ -618,9 +647,12 @@ those registers at 409.8 ps at FF, through a branch with a 73 ps stage
 (``clkbuf_5_1__f__03426_``, 49.7 fF), while it reaches the partition's
 clock pin at 237.2 ps; with the partition's own tree and clock-to-output
 the data arrive at 380.8 ps. Section 7 shows that such shifts follow the
-draw of placement, which the islands changed. The repair adds 226 cells in
-``func`` and 194 in ``shift`` at FF (124 and 140 in C20). No change of the
-tree was tried for release 1.3.
+draw of placement, which the islands changed. The repair on global routes adds 226 cells in
+``func`` and 194 in ``shift`` at FF (124 and 140 in C20), and the repair on
+extracted routes 59. The extra hold uncertainty applies to every path into
+the port registers, scan paths included, and padded some of those too
+(``runs/hold_cells.rst``, section 6). No change of the tree was tried for
+release 1.3.
 
 9. Not met or not checked
 =========================
