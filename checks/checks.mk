@@ -339,7 +339,7 @@ endef
 
 FAULT_NAMES := scan-enable scan-link x-source fast-clock halo-cell wire-over vdda-tie \
                lock-reader ir-missing ir-over utilization channel aspect slvt clock-slew ring-lag \
-               spare-type
+               spare-type spare-chained
 
 .PHONY: checks-faults $(addprefix fault-,$(FAULT_NAMES))
 checks-faults:
@@ -424,3 +424,7 @@ fault-ring-lag:
 fault-spare-type:
 	$(call fault,spare-type,$(FAULT) spare-type $(CHECK_SECTOR_DEF) $(FAULTS)/spare-type/pvf_sector.def,\
 	  spare-cells CHECK_SECTOR_DEF=$(FAULTS)/spare-type/pvf_sector.def,^FAIL  xor2: no spare)
+
+fault-spare-chained: $(FAULTS)/chains.json
+	$(call fault,spare-chained,$(FAULT) spare-chained $(CHECK_SECTOR_NETLIST) $< $(FAULTS)/spare-chained/pvf_sector.v,\
+	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* spare flops)

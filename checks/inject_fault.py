@@ -73,6 +73,16 @@ def scan_link(options):
     print(f"{after}: SI moved to {source}, so {before} is passed over")
 
 
+def spare_chained(options):
+    """A flop of chain 1 takes the name of a spare flop."""
+    text = read(options.netlist)
+    flop = chain_flops(options.chains, 1)[10]
+    start, end = instance_span(text, flop)
+    body = text[start:end].replace(" " + escaped(flop), " spare_i99_dff", 1)
+    write(options.out, text[:start] + body + text[end:])
+    print(f"{flop} renamed spare_i99_dff, a spare flop on chain 1")
+
+
 def x_source(options):
     """The cell driving a control output loses its input."""
     text = read(options.netlist)
@@ -263,7 +273,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of a check's input.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    for name, function in (("scan-enable", scan_enable), ("scan-link", scan_link)):
+    for name, function in (("scan-enable", scan_enable), ("scan-link", scan_link),
+                           ("spare-chained", spare_chained)):
         command = commands.add_parser(name)
         command.add_argument("netlist")
         command.add_argument("chains")

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -279,6 +280,8 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="chains expected at the top")
     parser.add_argument("--json", required=True)
     parser.add_argument("--header", required=True, help="SystemVerilog include for the shift testbench")
+    parser.add_argument("--spares", default="spare_*",
+                        help="instance names of spare flops, which stay off the chains")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -316,6 +319,15 @@ def main():
     for row in rows:
         for flop in row["flops"]:
             on_chain[flop] = on_chain.get(flop, 0) + 1
+
+    # Spare flops are tied off for a later metal-only change and must not be
+    # on a chain.
+    spares = [flop for flop in every_flop if fnmatch.fnmatchcase(flop.rsplit("/", 1)[-1], options.spares)]
+    chained_spares = [flop for flop in spares if flop in on_chain]
+    failures += bool(chained_spares)
+    print(f"{'FAIL' if chained_spares else 'PASS'}  {len(spares)} spare flops ({options.spares}) stay off "
+          f"the chains ({len(chained_spares)} on one{': ' + chained_spares[0] if chained_spares else ''})")
+    every_flop = [flop for flop in every_flop if flop not in spares]
     missing = sum(1 for flop in every_flop if flop not in on_chain)
     repeated = sum(1 for count in on_chain.values() if count > 1)
     ok = missing == 0 and repeated == 0 and len(on_chain) == len(every_flop)
