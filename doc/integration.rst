@@ -18,10 +18,10 @@ Tracks enter on the west edge and results leave on the east edge. The
 configuration ring runs on a clock of its own, and scan shift bypasses the
 PLL.
 
-Both levels are signed off in run R4, the release run of release 1.2,
-which rebuilt the layouts of runs B10 (partition) and C20 (top) exactly, so
+Both levels are signed off in run R7, the release run of release 1.3,
+which rebuilt the layouts of runs B12 (partition) and C33 (top) exactly, so
 figures of those runs hold for the release. The hand-off views are built
-from R4, whose figures are given in the README and the release note.
+from R7, whose figures are given in the README and the release note.
 Every
 other figure in these notes names the run that made it. Function, clocks
 and resets are specified in the Ushba-PVF block specification, and ports,
@@ -36,7 +36,7 @@ these notes is in block coordinates in um. The spine runs west to east
 between y = 76.950 and 136.890 um and holds every signal port and the PLL.
 The instances stand as the following table gives, each origin being the
 lower-left corner of the placed outline (partition 96.120 x 71.820 um, PLL
-40 x 30 um) in the layout of run C20. Sector n + 4 lies below sector n.
+40 x 30 um) in the layout of run C33. Sector n + 4 lies below sector n.
 
 ================================ ========== ============================== ===========
 Instances                        Cell       Origin (um)                    Orientation
@@ -50,7 +50,7 @@ Instances                        Cell       Origin (um)                    Orien
 The partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
 only supplies. The PLL has a 5 um placement halo, and routing blockages on
 M1 to M6 cover it and its halo from (187.256, 86.800) to (237.256, 126.800).
-The PLL keep-out check passes on the C20 layout (run R4). The top's LEF blocks M1 to
+The PLL keep-out check passes on the C33 layout (run R7). The top's LEF blocks M1 to
 M9 over the whole die except the opening above ``clk_ref`` (section 4.2), so
 the chip routes nothing across the block.
 
@@ -69,7 +69,7 @@ placement with the pitch, pad and margin set in ``flow/pvf_top/config.mk``.
 It writes every bump by name, net and centre to the bump record
 ``build/pvf_top/bumps.tcl``, and the feed points of the drop analysis to
 ``build/pvf_top/power_sources.toml``, which ``make signoff-top`` holds equal
-to the sources of the top's sign-off configuration. The array of the C20
+to the sources of the top's sign-off configuration. The array of the C33
 layout is given in the following table.
 
 =============== =============================================================
@@ -109,9 +109,9 @@ pin shape of its net.
 
 The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is divided as 1% inside
 a partition and 2% at the top, and ``VDDA`` has 2% at the top (the Ushba-PVF
-block specification, section 7). Run R4 gives 0.417% on ``VDD`` and 0.395%
-on ``VSS`` in the partition (B10), and 1.321% on ``VDD``, 1.370% on ``VSS``
-and 0.260% on ``VDDA`` at the top (C20), and 1.738% and 1.765% of 3% for
+block specification, section 7). Run R7 gives 0.417% on ``VDD`` and 0.395%
+on ``VSS`` in the partition (B12), and 1.323% on ``VDD``, 1.372% on ``VSS``
+and 0.260% on ``VDDA`` at the top (C33), and 1.740% and 1.767% of 3% for
 the two levels summed. The worst nodes are the partitions ``u_sector_4``
 (``VDD``) and ``u_sector_7`` (``VSS``), whose current the sign-off draws at
 their centres.
@@ -176,7 +176,7 @@ tree beside the track and result port registers. The link receiver launches
 they run whenever ``clk`` runs. The track and result budgets of section 5 are
 timed both against the mean ``clk`` arrival at the port registers and against
 the forwarded clock at its pin, so they hold for the chip against the
-forwarded clocks. Run R4 passes both in both modes.
+forwarded clocks. Run R7 passes both in both modes.
 
 5. Port budgets
 ===============
@@ -310,14 +310,14 @@ so shift is timed on the netlist with the shift constraints.
 The top's stream has the eight partition layouts merged in, and its
 hierarchy is listed beside it (``hierarchy.txt``). Neither the PLL nor the
 register files have a layout here, so their cells are empty in the streams
-of B10 and C20. In the top's hand-off stream they hold their LEF abstracts
+of B12 and C33. In the top's hand-off stream they hold their LEF abstracts
 (outline, pins and labels), and at chip level the PLL team's layout takes
 the place of the PLL's. The partition's own stream leaves the register-file
 cells empty. Both streams use a database unit of 0.25 nm. The partition's
 LEF blocks M1 to M6 over its outline and allows MX. Its Liberty views carry
 the scan input arcs, so the top can time its way to the partitions in shift,
-and they carry the routed tree's insertion delay (163, 119 and 95 ps at SS,
-TT and FF in run R4).
+and they carry the routed tree's insertion delay (160, 116 and 92 ps at SS,
+TT and FF in run R7).
 
 The other parts of the hand-off are given in the following table.
 
@@ -338,6 +338,9 @@ Path                                  Contents
                                       setup and hold, with the worst paths
 ``ir/``                               static IR drop of each rail at each level, and the
                                       two levels summed
+``pvf_sector/pvf_sector_spares.csv``  every spare cell of the partition: instance, island,
+                                      type, cell, x and y in um, orientation
+``pvf_top/pvf_top_spares.csv``        every spare cell of the top, likewise
 ``MANIFEST.txt``                      every file with its size and SHA-256, the commit and
                                       the run
 ===================================== ========================================================
@@ -403,7 +406,7 @@ IR sources         the sign-off draws each partition's current at   top IR drop
                    its centre
 ================== ================================================ ===============================
 
-Run R4 gives 212.3 mW at TT for the block and 25.5 mW for a partition, of
+Run R7 gives 212.6 mW at TT for the block and 25.6 mW for a partition, of
 which 23.8 mW is the memories' typical-only figure.
 
 10. Known weaknesses
@@ -416,17 +419,22 @@ table. All but the Liberty views are described in the run records under
 ======= ===================================================== ==========================================
 Run     Weakness                                              Figure
 ======= ===================================================== ==========================================
-R4      Hold at FF with a few ps over the specification's     +3.4 ps partition, +5.4 ps top, +4.6 ps
-        8 ps uncertainty and 5% OCV                           flat (memory address, scan joints)
-C20     Top hold cells that the estimate reads as removable   150 of 264 with 10 ps kept, no ECO
+R7      Hold at FF in the partition on the feature memory's   +0.05 ps (the flow reads +2.5 ps); top
+        write data, thin against 8 ps uncertainty and 5% OCV  +5.5 ps, flat +2.4 ps
+C33     Top hold cells after a placement draw whose clock     471 (264 in release 1.2), 275 read as
+        tree reaches the summing registers late               removable with 10 ps kept, no ECO
+C33     Extra hold for the input port registers also pads     27 same-leaf shift cells
+        scan paths into them
+M3      Metal-only stage written for the partition only;      frozen and routing checks alone
+        its trial ran the frozen and routing checks
 C20     ``ring_out`` in shift read from different reference   +117.7 ps at SS and +60.5 ps at FF between
         registers by the flow and the sign-off                the readings, 1.5 ns of slack or more
-C20     Top Liberty views relate the main clock's arcs to     the views of every layout, C20's included
+C33     Top Liberty views relate the main clock's arcs to     the views of every layout, C33's included
         ``clk_ref`` and carry no multiplication by 27
-R4      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
+R7      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
                                                               in the partition, seeds 11 and 23 as
                                                               well at each level
-R4      Sign-off rtl check rests some compare points on       536 of 8,922 at the top, 370 of 12,674
+R7      Sign-off rtl check rests some compare points on       535 of 8,922 at the top, 370 of 12,674
         random cycles                                         in the partition
 ======= ===================================================== ==========================================
 

@@ -60,3 +60,10 @@ C31,pvf_top,final,323d117,424.494x213.84,+44.1,0,+4.2,,,2662,,18685,flow of 1.2 
 M3,pvf_sector,metal eco,d160357,96.12x71.82,,,,,0,,,,trial patch of M2 on the release layout B12 (spares and decap fill); 20 nets rerouted; cells added 2 (tie spares) removed 0 resized 0 moved 0; frozen and routing PASS; timing not run
 B11,pvf_sector,signoff --only,dd9efc0,96.12x71.82,,,,0,0,2624,52.1,15624,decap fill after the ECO stage: 14674 RVT decaps on 95.4% of the free row area; placement routing grid drc lvs pass; wiring unchanged
 C32,pvf_top,signoff --only,cb3d72d,424.494x213.84,,,,0,0,2608,,18290,decap fill after routing: 75506 RVT decaps on 99.0% of the free row area; placement routing grid lvs and drc pass; final.v without fill
+B12,pvf_sector,signoff,38f45bd,96.12x71.82,+67.7,0,+0.05,0,0,2654,52.6,15818,18 spare islands (234 spares) after global placement and decap fill (14488 decaps); hold at FF on the feature memory's write data; 81 hold cells; signed off whole in R5 and R7; DRC seeds 11 and 23 judged no marker
+C33,pvf_top,signoff,38f45bd,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,28 spare islands (364 spares) and decap fill (75563 decaps); buffer_ports after setup repair; hold repair on extracted routes with extra hold for input port registers; 471 hold cells; ring lag 43.3 to 72.6 ps at SS and 17.0 to 29.2 ps at FF; signed off whole in R7
+R5,pvf_sector,signoff,d160357,96.12x71.82,+67.7,0,+0.05,0,0,2654,52.6,15818,first clean checkout of the islands and the fill: SIGNOFF PASS; layout equal to B12
+R5,pvf_top,signoff,d160357,424.494x213.84,,,-1.5,0,,,,18886,slack failed: hold in shift at FF -1.5 ps from u_top_ring.kern_update[3] to u_vertex_find.kern_bank[3]; stopped after the ir check
+R6,pvf_sector,signoff,9a032ea,96.12x71.82,,,,,,,,,stopped in the partition's sign-off: the flat check failed on the same top layout in the working build (hold in shift -6.9 ps at FF on trk_data)
+R7,pvf_sector,signoff,38f45bd,96.12x71.82,+67.7,0,+0.05,0,0,2654,52.6,15818,release run of 1.3: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B12; release bars SIGNOFF PASS
+R7,pvf_top,signoff,38f45bd,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,release run of 1.3: SIGNOFF PASS; release bars SIGNOFF PASS; IR 1.323% VDD 1.372% VSS; layout equal to C33; own checks failed scan shift on the spare flops at 38f45bd and pass at a356c9f

@@ -1,5 +1,5 @@
 =========================================
-Partition back end, runs B1 to B10
+Partition back end, runs B1 to B12
 =========================================
 
 .. ===========================================================================
@@ -26,6 +26,8 @@ B7    whole sign-off    +138.3 ps +10.8 ps  0         0     19,539 / 54.2%    PA
 B8    whole sign-off    +65.9 ps  +8.8 ps   0         0     16,001 / 50.5%    PASS, hold on global routes, IR 0.42%
 B9    whole sign-off    +65.8 ps  +4.2 ps   0         0     15,632 / 50.2%    PASS (run R2), 66 hold cells
 B10   whole sign-off    +64.7 ps  +3.4 ps   0         0     15,624 / 52.1%    PASS (runs R3, R4), outline 96.12 x 71.82 um
+B11   sign-off --only   --        --        0         0     15,624 / 52.1%    decap fill on B10's routes, groups pass
+B12   whole sign-off    +67.7 ps  +0.05 ps  0         0     15,818 / 52.6%    PASS (runs R5, R7), spares and decap fill
 ===== ================= ========= ========= ========= ===== ================= ==========================================
 
 2. Cause and fix
@@ -167,6 +169,19 @@ section 5). The ``clk_ring`` tree came out about 35 ps deeper (184 to 229
 ps at SS against 153 to 185 ps in B9), which the partition's views carry
 to the top. DRC draws with seeds 11 and 23 on B10 judged no marker
 (13,796 and 14,000 stock markers).
+
+B11 fills B10's free rows with decap cells after routing
+(``runs/decap_fill.rst``). B12 adds 18 spare islands after global
+placement (``runs/spares.rst``): 234 spares and 18 tie cells, which take
+the routed utilization to 52.6%. The sign-off of B12 (runs R5 and R7, the
+same layout) gives setup +67.7 ps at SS, hold +0.05 ps at FF and +17.0 ps
+at SS, IR drop 0.417% ``VDD`` and 0.395% ``VSS`` and 25.56 mW. The hold at
+FF stands on the feature memory's write data pins
+(``u_ingress.in_word[25]`` to ``u_feature_ram.u_macro/wdata_in[25]``),
+which the flow's stage ``7_eco`` reads at +2.5 ps and so leaves alone, and
+13 hold cells now pad register file pins, which needed none in B10. DRC
+draws with seeds 11 and 23 on B12 judged no marker (14,064 and 14,273
+stock markers, 36 of 80 windows each).
 
 3. Not met or not checked
 =========================

@@ -13,102 +13,110 @@ the spine multiplies the 40.079 MHz bunch clock by 27.
 
 ![Routed top level: eight partitions in mirrored pairs around the spine, PLL at the centre](doc/pictures/pvf_top_final.png)
 
-The picture shows the routed top of run C20, whose layout run R4 rebuilt
+The picture shows the routed top of run C33, whose layout run R7 rebuilt
 exactly, without its supply wires,
 drawn by `make readme-picture` from the routed layout (a generated file,
 as is `doc/pictures/pvf_sector_final.png`, the routed partition).
 
 ## Targets and measured results
 
-Both levels are signed off at their targets in run R4, the release run of
-release 1.2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 7f3f70e with an empty build folder gives SIGNOFF PASS for the
+Both levels are signed off at their targets in run R7, the release run of
+release 1.3: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 38f45bd with an empty build folder gives SIGNOFF PASS for the
 partition and for the top with its eight partitions (the die-area goals
-among the checks), the project's own checks pass, and the sign-off's
-release bars pass at both levels. R4 rebuilt the layouts of runs B10 and
-C20 exactly (`runs/release_r4.rst`). The following table compares the
-targets with the measured figures, each with its run (see `runs/`) and the
-commit that the figures come from.
+among the checks), and the sign-off's release bars pass at both levels.
+The project's own checks failed scan shift in that run, because the chain
+check counted the spare flops; with its fix (a356c9f, no flow input
+changed) they all pass on the same layouts. R7 rebuilt the layouts of runs
+B12 and C33 exactly (`runs/release_r7.rst`). The following table compares
+the targets with the measured figures, each with its run (see `runs/`) and
+the commit that the figures come from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +64.7 ps, TNS 0 (sign-off) | R4 | 7f3f70e |
-| Hold at SS and FF, partition | 0 ps | +3.4 ps at FF, +23.5 ps at SS (sign-off) | R4 | 7f3f70e |
-| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +50.6 ps func, +511.5 ps shift, TNS 0 (sign-off) | R4 | 7f3f70e |
-| Hold at SS and FF, top | 0 ps | +5.4 ps at FF, +20.4 ps at SS (sign-off) | R4 | 7f3f70e |
-| Flat timing, both levels | 0 ps | setup +37.4 ps at SS, hold +4.6 ps at FF | R4 | 7f3f70e |
-| Sustained event rate | 487 clocks per event | 486 | R4, bench `workload` | 7f3f70e |
-| Vertex word latency | 100 clocks | 94 | R4, bench `latency` | 7f3f70e |
-| Last result latency | 370 clocks | 300 | R4, bench `latency` | 7f3f70e |
-| Partition utilization | 52% | 51.5% placed, 52.1% routed | R4 | 7f3f70e |
-| Channels between partitions | 12 um | 10 um | R4 | 7f3f70e |
-| Die aspect ratio | about 2:1 | 424.5 x 213.8 um (1.99:1) | R4 | 7f3f70e |
-| SLVT share | 35% | 6.8% partition, 6.8% top | R4 | 7f3f70e |
-| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.395% VSS | R4 | 7f3f70e |
-| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.321% VDD, 1.370% VSS, 0.260% VDDA | R4 | 7f3f70e |
-| Ring clock lag in shift | 0 to 80 ps | 40.5 to 60.3 ps at SS, 20.8 to 33.3 ps at FF | R4 | 7f3f70e |
-| DRC, LVS | clean | clean at both levels (no judged DRC marker) | R4 | 7f3f70e |
-| Placed cells | about 207,000 | 143,834 (15,624 a partition, 18,842 top) | R4 | 7f3f70e |
+| Setup at SS, 5% OCV, partition | 0 ps at 0.9242 ns | +67.7 ps, TNS 0 (sign-off) | R7 | 38f45bd |
+| Hold at SS and FF, partition | 0 ps | +0.05 ps at FF, +17.0 ps at SS (sign-off) | R7 | 38f45bd |
+| Setup at SS, 5% OCV, top | 0 ps at 0.9242 ns | +47.9 ps func, +504.7 ps shift, TNS 0 (sign-off) | R7 | 38f45bd |
+| Hold at SS and FF, top | 0 ps | +5.5 ps at FF, +18.1 ps at SS (sign-off) | R7 | 38f45bd |
+| Flat timing, both levels | 0 ps | setup +37.4 ps at SS, hold +2.4 ps at FF | R7 | a356c9f |
+| Sustained event rate | 487 clocks per event | 486 | R7, bench `workload` | 38f45bd |
+| Vertex word latency | 100 clocks | 94 | R7, bench `latency` | 38f45bd |
+| Last result latency | 370 clocks | 300 | R7, bench `latency` | 38f45bd |
+| Partition utilization | 52% | 51.9% placed, 52.6% routed | R7 | 38f45bd |
+| Channels between partitions | 12 um | 10 um | R7 | 38f45bd |
+| Die aspect ratio | about 2:1 | 424.5 x 213.8 um (1.99:1) | R7 | 38f45bd |
+| SLVT share | 35% | 6.6% partition, 6.9% top | R7 | 38f45bd |
+| Static IR drop, partition | 1% of the 3% | 0.417% VDD, 0.395% VSS | R7 | 38f45bd |
+| Static IR drop, top | 2% VDD and VSS, 2% VDDA | 1.323% VDD, 1.372% VSS, 0.260% VDDA | R7 | 38f45bd |
+| Static IR drop, summed | 2.7% | 1.740% VDD, 1.767% VSS | R7 | a356c9f |
+| Ring clock lag in shift | 0 to 80 ps, 5 ps to each end | 43.3 to 72.6 ps at SS, 17.0 to 29.2 ps at FF | R7 | a356c9f |
+| Spare cells | 1 to 2% of placed cells | 1.48% partition (234), 1.92% top (364) | R7 | 38f45bd |
+| Reach of each spare type | 20 um partition, 30 um top | 17.47 um, 27.49 um at most | R7 | a356c9f |
+| DRC, LVS | clean | clean at both levels (no judged DRC marker) | R7 | 38f45bd |
+| Placed cells | about 207,000 | 145,481 (15,818 a partition, 18,937 top) | R7 | 38f45bd |
 
 The cell total lies below the planned 207,000, because a partition needs
 about 14,400 synthesized cells against the 24,000 estimated, and fell from
 175,672 (C12) to 142,869 (R2) as hold was repaired at the sign-off's
-reading and then only where it misses (`runs/hold_cells.rst`); R4 has
-143,834. The weight
-engine was set to 12 multipliers (the larger of the two sizes) after the
-first synthesis, which is the nearest to the plan that the architecture
-allows without padding. The Ushba-PVF block specification, section 9,
-gives the counts. Power and IR figures rest on the memories' typical-only
-views and are estimates (212.3 mW at TT for the block in R4). The DRC deck
-runs on a sample of windows (36 of 80 in the partition, 190 of 946 in the
-top), as the sign-off draws them; two further draws at each level (seeds
-11 and 23) judged no marker on the layouts of R4 (`runs/release_r4.rst`,
-section 4).
+reading and then only where it misses (`runs/hold_cells.rst`); R7 has
+145,481 with the spares. The weight engine was set to 12 multipliers (the
+larger of the two sizes) after the first synthesis, which is the nearest
+to the plan that the architecture allows without padding. The Ushba-PVF
+block specification, section 9, gives the counts. Power and IR figures
+rest on the memories' typical-only views and are estimates (212.6 mW at TT
+for the block in R7). The DRC deck runs on a sample of windows (36 of 80 in
+the partition, 190 of 946 in the top), as the sign-off draws them; two
+further draws at each level (seeds 11 and 23) are given in
+`runs/release_r7.rst`, section 4.
+
+## Release 1.3
+
+Release 1.3 is the commit that records run R7 (`runs/release_r7.rst`,
+`doc/release.rst`), signed off from a clean checkout of 38f45bd. Both
+levels pass the whole sign-off and the release bars, every own check
+passes, and `signoff/pending` is empty. It has the RTL, outlines and die
+of release 1.2 and changes the base layers and the flows:
+
+- spare-cell islands of 13 types at both levels, placed after global
+  placement (18 in the partition, 28 in the top's spine), with every input
+  on a tie cell and every output open (specification, section 11;
+  `runs/spares.rst`); the hand-off lists every spare;
+- decap fill: RVT decap cells on 95.4% (partition) and 99.0% (top) of the
+  free row area, filler cells in the rest (`runs/decap_fill.rst`);
+- `make metal-eco`, the stage that makes a change in metal only on the
+  routed partition, tried on a scratch patch that uses every spare type
+  and judged by the sign-off's frozen check of the base layers
+  (`runs/metal_eco.rst`);
+- the top's hold repair on the extracted routes and `buffer_ports` after
+  setup repair (`runs/top_backend.rst`, section 8), and the hold cell sort
+  reading each mode in a session of its own.
+
+Open at the release: hold at FF stands at +0.05 ps in the partition (the
+feature memory's write data) and the top keeps 471 hold cells (264 in
+1.2), a rise that follows the top's placement draw, of which the estimate
+reads 275 as removable; the metal-only stage is written for the partition
+only. Power, IR drop and timing through the memories rest on the register
+files' typical-only views, and the PLL's views on its figures.
 
 ## Release 1.2
 
 Release 1.2 is commit d9755af, signed off in run R4
-(`runs/release_r4.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 7f3f70e, then `make release` and `make handoff` at d9755af,
-which adds only R4's records. Both levels pass the whole sign-off and the
-release bars, every own check passes, and `signoff/pending` is empty. The
-hand-off folder (`build/handoff`, with its manifest) holds both levels' GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDC, the PLL views,
-the partition budgets, flat timing and IR drop. `doc/release.rst` lists the
-contents, figures, estimates and known weaknesses, and
-`doc/integration.rst` is written for the chip integrator.
-
-Against release 1.1 (commit b056c0e, run R2, `runs/release_r2.rst`), which
-had the same RTL and still builds from its commit, release 1.2 changes:
-
-- the partition outline, 96.120 x 71.820 um (was 74.520 um high), derived
-  again from 1.1's routed area, so the final layout reads 52.1% of the
-  specification's 52% (was 50.2%), and the die, 424.494 x 213.840 um;
-- the bump plan and grid: bump columns 22 um apart (was 30 um) and M8 at
-  its pitch limit, which takes the top's IR drop from 1.854% and 1.966% to
-  1.321% (`VDD`) and 1.370% (`VSS`) (`runs/top_backend.rst`, section 6);
-- the PLL's `lock`, now constrained as an asynchronous level into its two
-  synchronizers, which removes its 25 hold cells;
-- the top's clock stages: the lag of `clk_ring` behind `clk` is trimmed at
-  each partition on global routes (R2 read 80.0 ps at one partition), and
-  the scan enable's buffer tree is repaired with its case analysis lifted.
-
-Open at the release, with their runs in `runs/`: hold at FF keeps a few ps
-over the specification's uncertainty and OCV (+3.4 ps in the partition,
-+5.4 ps at the top, +4.6 ps flat); the top keeps 264 hold cells (241 in
-1.1), of which the estimate reads 150 as removable with 10 ps kept; the
-top's Liberty views relate the main clock's arcs to `clk_ref`. Power, IR
-drop and timing through the memories rest on the register files'
-typical-only views, and the PLL's views on its figures.
+(`runs/release_r4.rst`), and still builds from its own commit. It changed
+the partition outline (96.120 x 71.820 um), the die (424.494 x 213.840
+um), the bump plan and M8 grid (top IR drop 1.321% and 1.370%), the PLL
+lock constraint and the top's clock stages, against release 1.1 (commit
+b056c0e, run R2).
 
 ## State
 
 The RTL is frozen (specification, section 10). The flow reads timing as
 the sign-off does (its placement tool's own timing aim is off): on R4's
-layouts every hold WNS lies within 1.2 ps of the sign-off's at FF and every
-setup WNS within 25 ps (`runs/correlation.rst`, section 6). Both levels
-repair hold on global routes, with their scan chains reordered by clock
-leaf after the tree: 73 hold cells a partition and 264 at the top.
+layouts every hold WNS lay within 1.2 ps of the sign-off's at FF and every
+setup WNS within 25 ps (`runs/correlation.rst`, section 6); the top's new
+repair on extracted routes read the same -1.5 ps as the sign-off on R5's
+layout. Both levels repair hold on global routes, with their scan chains
+reordered by clock leaf after the tree, and the top again on its extracted
+routes: 81 hold cells a partition and 471 at the top in R7.
 
 ## Running
 
@@ -149,6 +157,6 @@ step that each one runs are given in `tools/README.rst`.
 - `doc/interface.rst`: ports, word formats, ring map and the outcomes where requests meet
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: release 1.2, its hand-off contents, figures, estimates and known weaknesses
+- `doc/release.rst`: release 1.3, its hand-off contents, figures, estimates and known weaknesses
 - `tb/README.rst`: the testbench's test plan
 - `runs/`: the run table and the records of the runs that decided something
