@@ -281,6 +281,7 @@ include flow/common/hold_cells.mk
 include flow/common/correlate.mk
 include flow/handoff/handoff.mk
 include flow/common/metal_eco.mk
+include flow/common/eco_timing.mk
 
 .PHONY: clean-sector
 clean-sector:
