@@ -215,3 +215,88 @@ the following table. Run names are those of the testbench's run list
      - One budget table for the partition ports and a target insertion
        delay per corner constrain both levels, valid in R0 and MX.
      - partition and top constraints; flat timing across both levels
+
+3. Release 1.3.1 change
+=======================
+
+The plan of the release 1.3.1 change (specification section 12) was checked
+in the same way before the change was made, by working it through release
+1.3's RTL, flows and routed partition. E0 is the change itself. The findings
+and their fixes are given in the following table, with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 20
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - E0
+     - S
+     - The distance input saturates at 127. A track across the luminous
+       region from the vertex, with high ``f0`` to ``f2``, scores at or
+       above ``score_min`` and is flagged, although the network cannot
+       tell its distance from 127.
+     - The flag also needs ``d < 127``, carried by six new registers from
+       the held distance to the score output register, in metal on the
+       spares.
+     - model unit tests at ``d`` = 126, 127 and beyond on both signs; bench
+       case ``limit``; sign-off of the ECO configurations (run R8)
+   * - E1
+     - S
+     - A new flop joined to a ``clk`` leaf reroutes the whole leaf net, and
+       the router may move neighbouring wires, so sinks that the change
+       never names can lose the partition's +0.05 ps of hold at FF (feature
+       memory write data).
+     - Leaves near the islands and away from the worst hold ends. Hold at FF
+       and SS in both modes is compared on every sink of each joined clock
+       net and through every net whose wires moved. A miss is mended in
+       metal with a spare buffer, never with a new cell.
+     - ``make eco-timing`` (run M4); sign-off slack of the ECO configuration
+   * - E2
+     - S
+     - A spare flop joined to a chain on another leaf makes a shift hop with
+       no hold cell. The spare scan flop has only QN, so it inverts the rest
+       of its chain, and a used spare keeps its ``spare_`` name, which the
+       scan check fails.
+     - Each new flop goes between two chain flops of its own leaf. The chain
+       description carries each chain's polarity from the trace, and the
+       scan check tells used spares from unused ones by the patch, not by
+       name. Its ``spare-chained`` fault is planted on an unused flop.
+     - own scan shift checks on the changed design; fault ``spare-chained``;
+       shift hold on each new link in ``make eco-timing`` (run M4)
+   * - E3
+     - S
+     - The ECO's sign-off configuration named the release design file, so
+       ``rtl`` and the gate-level bench would judge the patched layout
+       against the old function, and the top's ``levels`` check would read
+       the release partition's run.
+     - Each ECO configuration has its own design file with the patched
+       copies that make builds (RTL, testbench, model, cases), and the top's
+       ECO configuration takes the patched partition's GDS, views and run.
+     - the partition's ECO configuration fails on release 1.3's layout
+       (``runs/release_r8.rst``)
+   * - E4
+     -
+     - The veto must live about nine clocks while issues come three clocks
+       apart, so a register an island is needed for each stage, and
+       detecting ``d = 127`` needs about seven gates (the saturation term
+       alone misses exactly 127). Used spares shorten the reach of their
+       type for the next change.
+     - Six registers, the fewest that the issue spacing allows, taken from
+       the held distance rather than from the issue. The spare check gives
+       the reach of the unused spares of each type on the changed
+       partition, and the reach rule stays checked on release 1.3's
+       database.
+     - own spare check on both databases; README, reduced capacity
+   * - E5
+     -
+     - CI ran 15 minutes with two steps that mutate the whole-chip
+       testbench, and the ECO adds a third configuration.
+     - CI runs the lock, design and bench groups with mutants on the
+       partition's ECO configuration only; the top ECO configuration's
+       mutants run in ``make signoff``.
+     - CI time on a clean clone (``runs/release_r8.rst``)
