@@ -2,13 +2,14 @@
 # metal_eco.mk  metal-only change of a routed level
 # ============================================================================
 
-# make metal-eco LEVEL=pvf_sector PATCH=FILE patches a copy of the level's
-# final routed database in a folder of its own. The release build is read,
-# never written: the start is a plain prerequisite, so the release stages
-# are not brought up to date first.
+# make metal-eco patches a copy of the level's final routed database with
+# eco/LEVEL_metal.eco (or PATCH=FILE) in build/eco/LEVEL (or METAL_ECO_DIR).
+# The release build is read, never written: the start is a plain
+# prerequisite, so the release stages are not brought up to date first.
 LEVEL              ?= pvf_sector
-PATCH              ?=
-METAL_ECO_DIR      := $(BUILD)/metal_eco/$(LEVEL)
+PATCH              ?= eco/$(LEVEL)_metal.eco
+METAL_ECO_DIR      ?= $(BUILD)/eco/$(LEVEL)
+METAL_ECO_STAMP    := $(STAMPS)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(METAL_ECO_DIR))).sha
 
 ifeq ($(LEVEL),pvf_sector)
 METAL_ECO_START    ?= $(SECTOR_DIR)/8_final.odb
@@ -21,16 +22,17 @@ endif
 
 METAL_ECO_DEF      := $(METAL_ECO_DIR)/$(METAL_ECO_FINAL).def
 METAL_ECO_GDS      := $(METAL_ECO_DIR)/final.gds
+METAL_ECO_USED     := $(METAL_ECO_DIR)/used_spares.txt
 
 # ----------------------------------------------------------------------------
 # Patch and reroute
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/metal_eco_$(LEVEL).sha: FORCE
-	@test -n "$(PATCH)" || { echo "metal-eco: PATCH=FILE is needed"; exit 1; }
+$(METAL_ECO_STAMP): FORCE
+	@test -f "$(PATCH)" || { echo "metal-eco: no patch file '$(PATCH)'"; exit 1; }
 	$(call stamp,$(PATCH) $(METAL_ECO_START) flow/common/metal_eco.tcl $(FLOW_BASE),$(LEVEL))
 
-$(METAL_ECO_DEF): $(STAMPS)/metal_eco_$(LEVEL).sha
+$(METAL_ECO_DEF): $(METAL_ECO_STAMP)
 	@mkdir -p $(@D)/logs
 	@cp $(PATCH) $(@D)/patch.txt
 	@$(metal_eco_env) STAGE_DIR=$(abspath $(@D)) ECO_START=$(abspath $(METAL_ECO_START)) \
@@ -51,8 +53,18 @@ $(METAL_ECO_GDS): $(METAL_ECO_DEF) flow/pvf_sector/gds.py
 	  || { tail -n 20 $(METAL_ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(METAL_ECO_DIR)/logs/gds.log
 
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# Every spare instance that a join statement names. The scan and spare
+# checks and the spare list read these apart from the unused spares.
+$(METAL_ECO_USED): $(METAL_ECO_DEF)
+	@sed -e 's/#.*//' $(@D)/patch.txt | awk '$$1 == "join" && $$2 ~ /^spare_/ { print $$2 }' | sort -u > $@
+	@echo "metal-eco: $$(wc -l < $@) spares used"
+
 .PHONY: metal-eco
-metal-eco: $(METAL_ECO_GDS)
+metal-eco: $(METAL_ECO_GDS) $(METAL_ECO_USED)
 
 # ----------------------------------------------------------------------------
 # Sign-off of the round
@@ -60,11 +72,12 @@ metal-eco: $(METAL_ECO_GDS)
 
 # The round's configuration compares the patched layout in its folder with
 # the DEF beside METAL_ECO_START, so a round started elsewhere is judged
-# against its own start. The target builds nothing and needs no PATCH.
+# against its own start. The target builds nothing and reads no patch.
 METAL_ECO_SIGNOFF_ONLY ?= frozen,routing
 METAL_ECO_SIGNOFF_OUT  ?= $(BUILD)/signoff/metal_eco_$(LEVEL)
 
 .PHONY: signoff-metal-eco
 signoff-metal-eco:
 	signoff run signoff/$(LEVEL)_eco.toml --only $(METAL_ECO_SIGNOFF_ONLY) \
-	  -D start=$(basename $(METAL_ECO_START)).def -j $(SIGNOFF_JOBS) --out $(METAL_ECO_SIGNOFF_OUT)
+	  -D start=$(basename $(METAL_ECO_START)).def -D round=$(METAL_ECO_DIR) \
+	  -j $(SIGNOFF_JOBS) --out $(METAL_ECO_SIGNOFF_OUT)
