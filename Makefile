@@ -286,6 +286,10 @@ include flow/common/metal_eco.mk
 clean-sector:
 	rm -rf $(SECTOR_DIR) $(SYNTH_DIR)/pvf_sector* $(STAMPS)/*sector*
 
+# The ECO of release 1.3.1 reads the patched sources' names, so it comes
+# after every other include.
+include flow/eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the hand-off views
 # ----------------------------------------------------------------------------
