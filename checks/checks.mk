@@ -38,6 +38,11 @@ top_spef      = $(or $(CHECK_TOP_SPEF),$(if $(filter final,$(CHECK_TOP_STAGE)),\
 tree_built           = $(if $(filter 2_% 3_% 4_%,$(1)),0,1)
 CHECK_TREE_BUILT     ?= $(call tree_built,$(CHECK_TOP_STAGE))
 
+# Spares that a metal-only change of the partition uses, one instance a
+# line. The scan and spare checks read them apart from the unused ones.
+CHECK_USED_SPARES    ?=
+scan_used             = $(if $(CHECK_USED_SPARES),--used pvf_sector=$(CHECK_USED_SPARES))
+
 # Sign-off reports whose ir figures are held to the shared limits
 CHECK_SECTOR_REPORT  ?= $(or $(SECTOR_SIGNOFF_OUT),$(BUILD)/signoff/pvf_sector.full)/report.json
 CHECK_TOP_REPORT     ?= $(or $(SIGNOFF_TOP_OUT),$(BUILD)/signoff/pvf_top.full)/report.json
@@ -107,7 +112,7 @@ define scan_shift
 	    > $(CHECKS_DIR)/scan_$(1)/netlist_$$index.v || exit 1; \
 	  index=$$((index + 1)); \
 	done
-	@python3 checks/scan_chains.py --top $(1) --chains $(2) \
+	@python3 checks/scan_chains.py --top $(1) --chains $(2) $(scan_used) \
 	  --json $(CHECKS_DIR)/scan_$(1)/chains.json --header $(CHECKS_DIR)/scan_$(1)/chains.svh \
 	  $(CHECKS_DIR)/scan_$(1)/netlist_*.v | tee $(CHECKS_DIR)/scan_$(1)/trace.txt; \
 	trace=$${PIPESTATUS[0]}; \
@@ -349,7 +354,7 @@ checks-faults:
 
 $(FAULTS)/chains.json: $(CHECK_SECTOR_NETLIST) checks/scan_chains.py
 	@mkdir -p $(@D)
-	@python3 checks/scan_chains.py --top pvf_sector --chains 4 --json $@ \
+	@python3 checks/scan_chains.py --top pvf_sector --chains 4 $(scan_used) --json $@ \
 	  --header $(@D)/chains.svh $(CHECK_SECTOR_NETLIST) > /dev/null
 
 fault-scan-enable: $(FAULTS)/chains.json
@@ -427,4 +432,4 @@ fault-spare-type:
 
 fault-spare-chained: $(FAULTS)/chains.json
 	$(call fault,spare-chained,$(FAULT) spare-chained $(CHECK_SECTOR_NETLIST) $< $(FAULTS)/spare-chained/pvf_sector.v,\
-	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* spare flops)
+	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* unused spare flops)

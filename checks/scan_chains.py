@@ -214,7 +214,7 @@ class Tracer:
         for cell, instance, pin in context["loads"].get(net, []):
             pins = context["pins"][instance]
             if re.match(r"SDF[HL]x", cell) and pin == "SI":
-                found.append(("flop", instance, pins.get("QN"), inverted + 1, 1, [instance]))
+                found.append(("flop", instance, pins.get("QN"), inverted + 1, 1, [(instance, inverted)]))
             elif re.match(r"DLLx|DHLx", cell) and pin == "D":
                 found.append(("latch", instance, pins.get("Q"), inverted, 0, []))
             elif cell in self.modules and re.fullmatch(r"scan_in\[\d+\]", pin):
@@ -222,7 +222,9 @@ class Tracer:
                 if "error" in inner:
                     raise NetlistError(f"{instance}: {inner['error']}")
                 found.append(("block", instance, pins.get(inner["end"]), inverted + inner["inversions"],
-                              inner["length"], [f"{instance}/{flop}" for flop in inner["flops"]],
+                              inner["length"],
+                              [(f"{instance}/{flop}", inverted + polarity)
+                               for flop, polarity in zip(inner["flops"], inner["polarity"])],
                               inner["latches"]))
             elif re.match(r"(BUF|HB)", cell) or cell == "assign":
                 if pin == "A" and depth < MAX_BUFFER_DEPTH:
@@ -232,17 +234,19 @@ class Tracer:
         return found
 
     def scan_flops(self, name, prefix=""):
-        """Hierarchical names of every scan flop below a module."""
+        """Hierarchical name, module and instance of every scan flop below a module."""
         flops = []
         for cell, instance, _ in self.modules[name].instances:
             if re.match(r"SDF[HL]x", cell):
-                flops.append(prefix + instance)
+                flops.append((prefix + instance, name, instance))
             elif cell in self.modules:
                 flops.extend(self.scan_flops(cell, f"{prefix}{instance}/"))
         return flops
 
     def trace(self, context, start):
         net, inverted, length, flops, latches = start, 0, 0, [], 0
+        # Inversions from the chain's input to each flop's SI
+        polarity = []
         seen = set()
         while True:
             if net is None or net in seen:
@@ -254,15 +258,35 @@ class Tracer:
                 raise NetlistError(f"chain from {start} in {context['module'].name} reaches {names} from net {net}")
             kind, name, next_net, step_inverted, step_length, step_flops, *inner_latches = found[0]
             latches += sum(inner_latches)
+            polarity.extend((inverted + flop_inverted) % 2 for _, flop_inverted in step_flops)
+            flops.extend(flop for flop, _ in step_flops)
             inverted += step_inverted
             length += step_length
-            flops.extend(step_flops)
             if kind == "port":
                 return {"end": name, "length": length, "inversions": inverted % 2,
-                        "latches": latches, "flops": flops}
+                        "latches": latches, "flops": flops, "polarity": polarity}
             if kind == "latch":
                 latches += 1
             net = next_net
+
+
+def read_used(pairs, modules):
+    """Set of (module, instance) for the spares that a change uses."""
+    used = set()
+    for pair in pairs:
+        module, separator, path = pair.partition("=")
+        if not separator or module not in modules:
+            raise ValueError(f"--used {pair}: no module {module}")
+        names = {instance for _, instance, _ in modules[module].instances}
+        with open(path) as stream:
+            for line in stream:
+                instance = line.strip()
+                if not instance:
+                    continue
+                if instance not in names:
+                    raise ValueError(f"used spare {instance} ({path}) is no instance of {module}")
+                used.add((module, instance))
+    return used
 
 
 def bit_order(name):
@@ -281,7 +305,9 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--header", required=True, help="SystemVerilog include for the shift testbench")
     parser.add_argument("--spares", default="spare_*",
-                        help="instance names of spare flops, which stay off the chains")
+                        help="instance names of spare flops, which stay off the chains unless used")
+    parser.add_argument("--used", action="append", default=[], metavar="MODULE=FILE",
+                        help="spares of MODULE that a metal-only change uses, one instance a line")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -292,7 +318,8 @@ def main():
         tracer = Tracer(modules)
         chains = tracer.summary(options.top)
         every_flop = tracer.scan_flops(options.top)
-    except (NetlistError, KeyError, IndexError, ValueError) as error:
+        used = read_used(options.used, modules)
+    except (NetlistError, KeyError, IndexError, ValueError, OSError) as error:
         print(f"FAIL  scan trace: {error}")
         return 1
 
@@ -306,7 +333,8 @@ def main():
         if "error" in chain:
             print(f"FAIL  chain {index}: {chain['error']}")
             failures += 1
-            rows.append({"index": index, "end": "", "length": 0, "inversions": 0, "latches": 0, "flops": []})
+            rows.append({"index": index, "end": "", "length": 0, "inversions": 0, "latches": 0, "flops": [],
+                         "polarity": []})
             continue
         ok = chain["end"] == f"scan_out[{index}]" and chain["length"] > 0
         failures += not ok
@@ -321,19 +349,37 @@ def main():
             on_chain[flop] = on_chain.get(flop, 0) + 1
 
     # Spare flops are tied off for a later metal-only change and must not be
-    # on a chain.
-    spares = [flop for flop in every_flop if fnmatch.fnmatchcase(flop.rsplit("/", 1)[-1], options.spares)]
-    chained_spares = [flop for flop in spares if flop in on_chain]
+    # on a chain. A spare that the change uses is a register like any other,
+    # and its own chain must take it.
+    spares = [(flop, module, instance) for flop, module, instance in every_flop
+              if fnmatch.fnmatchcase(instance, options.spares)]
+    used_flops = [flop for flop, module, instance in spares if (module, instance) in used]
+    unused = {flop for flop, module, instance in spares if (module, instance) not in used}
+    chained_spares = sorted(flop for flop in unused if flop in on_chain)
     failures += bool(chained_spares)
-    print(f"{'FAIL' if chained_spares else 'PASS'}  {len(spares)} spare flops ({options.spares}) stay off "
+    print(f"{'FAIL' if chained_spares else 'PASS'}  {len(unused)} unused spare flops ({options.spares}) stay off "
           f"the chains ({len(chained_spares)} on one{': ' + chained_spares[0] if chained_spares else ''})")
-    every_flop = [flop for flop in every_flop if flop not in spares]
-    missing = sum(1 for flop in every_flop if flop not in on_chain)
+    if options.used:
+        print(f"NOTE  {len(used_flops)} used spare flops are scan flops of their chains: "
+              f"{' '.join(used_flops[:8])}{' ...' if len(used_flops) > 8 else ''}")
+    every_flop = [flop for flop, _, _ in every_flop if flop not in unused]
+    missing = [flop for flop in every_flop if flop not in on_chain]
     repeated = sum(1 for count in on_chain.values() if count > 1)
-    ok = missing == 0 and repeated == 0 and len(on_chain) == len(every_flop)
+    ok = not missing and repeated == 0 and len(on_chain) == len(every_flop)
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  every one of {len(every_flop)} scan flops is on one chain "
-          f"({missing} missing, {repeated} repeated)")
+          f"({len(missing)} missing{': ' + missing[0] if missing else ''}, {repeated} repeated)")
+
+    # Each flop has only QN, so a used spare flop added to a chain inverts
+    # the rest of it. The polarity comes from the trace alone.
+    for row in rows:
+        row["used_spares"] = [{"flop": flop, "position": position + 1}
+                              for position, flop in enumerate(row["flops"]) if flop in used_flops]
+        for spare in row["used_spares"]:
+            print(f"NOTE  chain {row['index']}: used spare flop {spare['flop']} at position "
+                  f"{spare['position']} of {row['length']}, SI "
+                  f"{'inverted' if row['polarity'][spare['position'] - 1] else 'true'}, chain output "
+                  f"{'inverted' if row['inversions'] else 'true'}")
 
     with open(options.json, "w") as stream:
         json.dump({"top": options.top, "chains": rows}, stream, indent=1)
