@@ -300,7 +300,8 @@ spare_check = python3 checks/spare_cells.py --lef $(CELL_LEFS) $(1) --mix '$(SPA
 spare-cells:
 	@status=0; \
 	$(call spare_check,$(MACRO_LEFS)) --def $(CHECK_SECTOR_DEF) --level pvf_sector \
-	  --reach $(SECTOR_SPARE_REACH) --keep-out 'fakeregfile_*:$(SECTOR_MACRO_HALO)' || status=1; \
+	  --reach $(SECTOR_SPARE_REACH) --keep-out 'fakeregfile_*:$(SECTOR_MACRO_HALO)' \
+	  $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES)) || status=1; \
 	$(call spare_check,$(top_lefs)) --def $(CHECK_TOP_DEF) --level pvf_top \
 	  --reach $(TOP_SPARE_REACH) --keep-out 'pvf_pll:$(TOP_PLL_HALO)' 'pvf_sector:0' --spine || status=1; \
 	exit $$status

@@ -90,6 +90,8 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="percent of placed cells")
     parser.add_argument("--keep-out", nargs="*", default=[], help="CELL_PATTERN:HALO_UM, blocks the spares keep off")
     parser.add_argument("--spine", action="store_true", help="spares lie between the two rows of blocks")
+    parser.add_argument("--used", help="spares that a metal-only change uses, one instance a line; "
+                        "the reach of the others is then a figure")
     args = parser.parse_args()
 
     sizes, directions = read_sizes(args.lef)
@@ -111,8 +113,16 @@ def main():
             width, height = height, width
         return x + width / 2, y + height / 2
 
-    # Spares and logic
+    # Spares and logic. A used spare is logic now, and is counted apart.
+    used_names = set()
+    if args.used is not None:
+        with open(args.used) as stream:
+            used_names = {line.strip() for line in stream if line.strip()}
+        strangers = sorted(name for name in used_names if name not in components or not name.startswith("spare_"))
+        result(not strangers, f"{len(used_names)} used spares are spares of the layout "
+               f"({len(strangers)} not: {strangers[:4]})")
     spares = {kind: [] for kind in mix}
+    used = {kind: [] for kind in mix}
     ties = []
     logic = []
     blocks = []
@@ -124,7 +134,7 @@ def main():
             if kind == "tie":
                 ties.append(name)
             elif kind in spares and family(mix[kind]) == family(cell):
-                spares[kind].append(name)
+                (used if name in used_names else spares)[kind].append(name)
             else:
                 result(False, f"{name} ({cell}) is no type of the mix")
         elif cell.startswith(FILL_PREFIXES):
@@ -134,28 +144,47 @@ def main():
         else:
             blocks.append(name)
 
-    spare_count = sum(len(names) for names in spares.values())
+    used_count = sum(len(names) for names in used.values())
+    spare_count = sum(len(names) for names in spares.values()) + used_count
     placed = len(logic) + spare_count + len(ties)
     share = 100.0 * spare_count / placed
-    print(f"NOTE  {args.level}: {len(logic)} logic cells, {spare_count} spares and {len(ties)} input ties "
-          f"in {len(ties)} islands, {placed} placed cells")
+    print(f"NOTE  {args.level}: {len(logic)} logic cells, {spare_count} spares"
+          f"{f' ({used_count} used)' if args.used is not None else ''} and "
+          f"{len(ties)} input ties in {len(ties)} islands, {placed} placed cells")
     result(args.share[0] <= share <= args.share[1],
            f"spares are {share:.2f}% of the placed cells, within {args.share[0]} to {args.share[1]}%")
 
-    # Reach of each type
+    # Reach of each type. On a changed layout the reach of the unused spares
+    # is a figure, and a type beyond the limit has reduced capacity.
+    logic.extend(name for names in used.values() for name in names)
     points = np.array([centre(name) for name in logic])
+    reduced = []
     for kind, names in spares.items():
         if not names:
-            result(False, f"{kind}: no spare {mix[kind]} on the layout, reach not met")
+            text = f"{kind}: no {'unused ' if args.used is not None else ''}spare {mix[kind]} on the layout"
+            if args.used is None:
+                result(False, f"{text}, reach not met")
+            else:
+                print(f"NOTE  {text}, {len(used[kind])} used, reduced capacity")
+                reduced.append(kind)
             continue
         where = np.array([centre(name) for name in names])
         distance = np.full(len(points), np.inf)
         for x, y in where:
             distance = np.minimum(distance, np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y))
         worst = int(np.argmax(distance))
-        result(distance[worst] <= args.reach,
-               f"{kind}: {len(names)} x {mix[kind]}, largest distance {distance[worst]:.2f} um "
-               f"(from {logic[worst]}), limit {args.reach:g} um")
+        text = (f"{kind}: {len(names)} x {mix[kind]}"
+                f"{f' unused, {len(used[kind])} used' if args.used is not None else ''}, "
+                f"largest distance {distance[worst]:.2f} um (from {logic[worst]}), limit {args.reach:g} um")
+        if args.used is None:
+            result(distance[worst] <= args.reach, text)
+        else:
+            print(f"NOTE  {text}{', reduced capacity' if distance[worst] > args.reach else ''}")
+            if distance[worst] > args.reach:
+                reduced.append(kind)
+    if args.used is not None:
+        print(f"NOTE  {args.level}: {len(reduced)} types beyond {args.reach:g} um of some logic cell, "
+              f"reduced capacity: {' '.join(reduced) or 'none'}")
 
     # Ties and open outputs
     driver = {}
@@ -188,6 +217,13 @@ def main():
     result(not wrong and tied > 0,
            f"{tied} spare inputs on tie cells, outputs open ({len(wrong)} otherwise: {wrong[:4]})")
 
+    # A used spare drives a net
+    if args.used is not None:
+        idle = [name for names in used.values() for name in names
+                if not any(direction == "OUTPUT" and loads.get((name, pin)) is not None
+                           for pin, direction in directions[components[name][0]].items())]
+        result(not idle, f"{used_count} used spares drive a net ({len(idle)} do not: {idle[:4]})")
+
     # Keep-out
     boxes = []
     for item in args.keep_out:
@@ -205,7 +241,7 @@ def main():
         band = (max(high for low, high in block_boxes if high < middle),
                 min(low for low, high in block_boxes if low > middle))
     intruders = []
-    for names in list(spares.values()) + [ties]:
+    for names in list(spares.values()) + list(used.values()) + [ties]:
         for name in names:
             cell, x, y, orient = components[name]
             width, height = sizes[cell]
