@@ -8,9 +8,16 @@ ECO_DIR            := $(BUILD)/eco
 ECO_SOURCE         ?= $(ECO_DIR)/source
 ECO_SECTOR_RTL     ?= $(addprefix $(ECO_SOURCE)/,$(SECTOR_RTL))
 ECO_TOP_RTL        := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/top/*.v)))
+
+# The round's partition (METAL_ECO_DIR, build/eco/pvf_sector), and beside
+# it the top's stream and the checks, so that a round made in another
+# folder keeps its own.
 ECO_SECTOR         := $(METAL_ECO_DIR)
+ECO_ROUND          := $(patsubst %/,%,$(dir $(ECO_SECTOR)))
 ECO_VIEWS          := $(ECO_SECTOR)/handoff
-ECO_TOP            := $(ECO_DIR)/pvf_top
+ECO_TOP            := $(ECO_ROUND)/pvf_top
+ECO_CHECKS         := $(ECO_ROUND)/checks
+ECO_STAMP          := $(STAMPS)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(ECO_SECTOR)))
 
 # ----------------------------------------------------------------------------
 # Reference netlist
@@ -29,8 +36,8 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 	$(call synthesize,pvf_sector,$(abspath $(ECO_SECTOR_RTL)),$(SECTOR_FUNC_SDC),$(ECO_SYNTH),$(ECO_SYNTH)/reports,)
 	@cat $(ECO_SYNTH)/reports/summary.txt
 
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
+.PHONY: synth-sector-eco
+synth-sector-eco: $(ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -48,17 +55,17 @@ $(ECO_ABSTRACT_SDC): $(SECTOR_FUNC_SDC)
 	@grep -q 'set_case_analysis 0 \[get_ports scan_in' $<
 	@grep -v 'set_driving_cell\|set_case_analysis 0 \[get_ports scan_in' $< > $@
 
-$(STAMPS)/eco_views.sha: $(METAL_ECO_DEF) $(ECO_ABSTRACT_SDC) FORCE
+$(ECO_STAMP)_views.sha: $(METAL_ECO_DEF) $(ECO_ABSTRACT_SDC) FORCE
 	$(call stamp,$(METAL_ECO_DEF) $(ECO_ABSTRACT_SDC) $(FLOW_BASE) $(wildcard flow/pvf_sector/abstract_*.tcl),)
 
 eco_view_env = $(sector_env) STAGE_DIR=$(abspath $(ECO_SECTOR)) VIEW_DIR=$(abspath $(ECO_VIEWS)) \
   VIEW_STAGE=$(METAL_ECO_FINAL)
 
-$(ECO_VIEWS)/pvf_sector.lef: $(STAMPS)/eco_views.sha
+$(ECO_VIEWS)/pvf_sector.lef: $(ECO_STAMP)_views.sha
 	@mkdir -p $(@D)
 	@$(eco_view_env) $(call layout,flow/pvf_sector/abstract_lef.tcl,$(ECO_SECTOR)/logs/9_abstract_lef.log)
 
-$(ECO_VIEWS)/pvf_sector_%.lib: $(STAMPS)/eco_views.sha
+$(ECO_VIEWS)/pvf_sector_%.lib: $(ECO_STAMP)_views.sha
 	@mkdir -p $(@D)
 	@$(eco_view_env) VIEW_CORNER=$* ABSTRACT_SDC=$(abspath $(ECO_ABSTRACT_SDC)) \
 	  CORNER_LIBS='$(call cell_libs,$(shell echo $* | tr a-z A-Z)) $(MACRO_LIBS)' \
@@ -76,8 +83,8 @@ $(ECO_VIEWS)/pvf_sector.gds: $(METAL_ECO_GDS)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-.PHONY: eco-views
-eco-views: $(ECO_VIEW_FILES)
+.PHONY: views-sector-eco
+views-sector-eco: $(ECO_VIEW_FILES)
 	@ls -l $(ECO_VIEW_FILES)
 
 # ----------------------------------------------------------------------------
@@ -87,10 +94,10 @@ eco-views: $(ECO_VIEW_FILES)
 # The top's own layout is release 1.3's. Its DEF is copied beside the
 # technology file, whose LEF paths count from the DEF's folder, and streamed
 # as the top's GDS rule does with the patched partition's layout.
-$(STAMPS)/eco_top_gds.sha: $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef FORCE
+$(ECO_STAMP)_top_gds.sha: $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef FORCE
 	$(call stamp,$(TOP_DIR)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef $(TOP_PLL_LEF) $(TECH_LEF),)
 
-$(ECO_TOP)/final.gds: $(STAMPS)/eco_top_gds.sha
+$(ECO_TOP)/final.gds: $(ECO_STAMP)_top_gds.sha
 	@mkdir -p $(ECO_TOP)/objects $(ECO_TOP)/logs
 	@cp $(TOP_DIR)/final.def $(ECO_TOP)/final.def
 	@cp $(TECH_LEF) $(ECO_TOP)/objects/klayout_tech.lef
@@ -105,11 +112,11 @@ $(ECO_TOP)/final.gds: $(STAMPS)/eco_top_gds.sha
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; rm -f final.gds; exit 1; }
 	@grep -i 'error\|warn' $(ECO_TOP)/logs/gds.log | head -n 20 || true
 
-.PHONY: eco-top eco
-eco-top: $(ECO_TOP)/final.gds
+.PHONY: gds-top-eco eco
+gds-top-eco: $(ECO_TOP)/final.gds
 
 # The round, its views and the top's stream
-eco: eco-synth metal-eco eco-views eco-top
+eco: synth-sector-eco metal-eco views-sector-eco gds-top-eco
 
 # ----------------------------------------------------------------------------
 # Sign-off
