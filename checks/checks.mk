@@ -19,9 +19,10 @@ CHECKS_DIR   := $(BUILD)/checks
 CHECK_SECTOR_STAGE   ?= 8_final
 CHECK_TOP_STAGE      ?= final
 
-CHECK_SECTOR_ODB     ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).odb
-CHECK_SECTOR_DEF     ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).def
-CHECK_SECTOR_NETLIST ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).v
+CHECK_SECTOR_DIR     ?= $(SECTOR_DIR)
+CHECK_SECTOR_ODB     ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).odb
+CHECK_SECTOR_DEF     ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).def
+CHECK_SECTOR_NETLIST ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).v
 CHECK_TOP_ODB        ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).odb
 CHECK_TOP_DEF        ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).def
 CHECK_TOP_NETLIST    ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
@@ -30,7 +31,7 @@ CHECK_TOP_NETLIST    ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
 # $(call sector_spef,corner) and $(call top_spef,corner)
 estimate_spef = $(CHECKS_DIR)/estimate/$(1)_$(2).spef
 sector_spef   = $(or $(CHECK_SECTOR_SPEF),$(if $(filter 8_final,$(CHECK_SECTOR_STAGE)),\
-  $(SECTOR_DIR)/8_final_$(1).spef,$(call estimate_spef,pvf_sector,$(CHECK_SECTOR_STAGE))))
+  $(CHECK_SECTOR_DIR)/8_final_$(1).spef,$(call estimate_spef,pvf_sector,$(CHECK_SECTOR_STAGE))))
 top_spef      = $(or $(CHECK_TOP_SPEF),$(if $(filter final,$(CHECK_TOP_STAGE)),\
   $(TOP_DIR)/final.spef,$(call estimate_spef,pvf_top,$(CHECK_TOP_STAGE))))
 
@@ -434,3 +435,34 @@ fault-spare-type:
 fault-spare-chained: $(FAULTS)/chains.json
 	$(call fault,spare-chained,$(FAULT) spare-chained $(CHECK_SECTOR_NETLIST) $< $(FAULTS)/spare-chained/pvf_sector.v,\
 	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* unused spare flops)
+
+fault-spare-used:
+	$(call fault,spare-used,: > $(FAULTS)/spare-used/used_spares.txt; echo "the list of used spares emptied",\
+	  spare-cells CHECK_USED_SPARES=$(FAULTS)/spare-used/used_spares.txt,^FAIL  [0-9]* spare inputs on tie cells)
+
+# ----------------------------------------------------------------------------
+# The changed design
+# ----------------------------------------------------------------------------
+
+# Every check again, with the metal-only round's partition (netlist, layout,
+# SPEF, views, used spares) in place of the release's, the patched RTL, and
+# the round's sign-off reports. The top's own layout is release 1.3's.
+eco_checks = CHECKS_DIR=$(ECO_CHECKS) FAULTS=$(ECO_CHECKS)/faults \
+  CHECK_SECTOR_DIR=$(ECO_SECTOR) CHECK_USED_SPARES=$(METAL_ECO_USED) \
+  TOP_SECTOR_LEF=$(ECO_VIEWS)/pvf_sector.lef TOP_SECTOR_LIB=$(ECO_VIEWS)/pvf_sector_ss.lib \
+  RESET_RTL_sector='$(ECO_SECTOR_RTL) $(SIM_MACRO_MODELS)' \
+  RESET_RTL_top='$(ECO_SECTOR_RTL) $(ECO_TOP_RTL) $(SIM_MACRO_MODELS) $(SIM_PLL_MODELS)' \
+  CHECK_SECTOR_REPORT=$(ECO_SECTOR_SIGNOFF_OUT)/report.json CHECK_TOP_REPORT=$(ECO_TOP_SIGNOFF_OUT)/report.json
+
+# The faults of the two checks that read the used spares, on the changed
+# partition
+ECO_FAULT_NAMES := spare-chained spare-used
+
+.PHONY: signoff-checks-eco checks-faults-eco fault-spare-used
+signoff-checks-eco:
+	@$(MAKE) --no-print-directory signoff-checks $(eco_checks)
+
+checks-faults-eco:
+	@failed=""; for name in $(ECO_FAULT_NAMES); do \
+	  $(MAKE) --no-print-directory fault-$$name $(eco_checks) || failed="$$failed $$name"; \
+	done; test -z "$$failed" || { echo "faults not seen:$$failed"; exit 1; }
