@@ -295,18 +295,25 @@ include flow/eco/eco.mk
 # ----------------------------------------------------------------------------
 
 # The partition's run goes to the sign-off's own folder, where the top's
-# levels check looks for it.
+# levels check looks for it. The ECO of release 1.3.1 follows on the
+# release's databases, with its own configurations, which record their
+# figures under their own names as the release's do.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory signoff-sector SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-checks SECTOR_SIGNOFF_OUT=$(BUILD)/signoff/pvf_sector
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-sector-eco
+	$(MAKE) --no-print-directory signoff-top-eco
+	$(MAKE) --no-print-directory signoff-checks-eco
 
-# The release bars of both levels, after make signoff, in folders of their
-# own. A release compares the figures with runs/signoff.csv and cannot
-# write it, so the record comes from make signoff SIGNOFF_ARGS=--record.
+# The release bars of both levels and of both ECO configurations, after
+# make signoff, in folders of their own. A release compares the figures
+# with runs/signoff.csv and cannot write it, so the record comes from make
+# signoff SIGNOFF_ARGS=--record.
 .PHONY: release release-sector release-top
-release: release-sector release-top
+release: release-sector release-top release-eco
 
 release-sector:
 	signoff run signoff/pvf_sector.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pvf_sector.release
