@@ -78,3 +78,53 @@ handoff-folder: $(foreach m,$(HANDOFF_MODES),$(HANDOFF_SECTOR)/pvf_sector_$(m).s
 	$(MAKE) --no-print-directory -s ir-levels SECTOR_SIGNOFF_OUT=$(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/ir/ir_drop.txt \
 	  || { cat $(HANDOFF_DIR)/ir/ir_drop.txt; exit 1; }
 	python3 flow/handoff/manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --expect $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Release 1.3.1
+# ----------------------------------------------------------------------------
+
+# The metal-only change of the partition: its views, the patch with the
+# round's record, the spare lists with the used spares marked, the scan
+# chains as traced through the patched netlist, and the top's stream, flat
+# timing and drop with the patched partitions. The other files of release
+# 1.3 stand as they are.
+HANDOFF_ECO_DIR    := $(BUILD)/handoff-1.3.1
+HANDOFF_ECO_SECTOR := $(HANDOFF_ECO_DIR)/pvf_sector
+HANDOFF_ECO_TOP    := $(HANDOFF_ECO_DIR)/pvf_top
+
+HANDOFF_ECO_FILES := \
+  $(addprefix pvf_sector/,pvf_sector.gds pvf_sector.lef pvf_sector.v \
+    $(foreach c,$(HANDOFF_CORNERS),pvf_sector_$(c).lib pvf_sector_$(c).spef) \
+    pvf_sector_metal.eco pvf_sector_metal_eco.txt pvf_sector_eco_report.json \
+    pvf_sector_spares.csv pvf_sector_scan_chains.json pvf_sector_scan_chains.txt) \
+  $(addprefix pvf_top/,pvf_top.gds hierarchy.txt pvf_top_spares.csv \
+    pvf_top_scan_chains.json pvf_top_scan_chains.txt) \
+  ir/ir_drop.txt \
+  $(foreach m,$(HANDOFF_MODES),$(foreach c,$(FLAT_CORNERS),\
+    timing/flat_$(m)_$(c)_setup.rpt timing/flat_$(m)_$(c)_hold.rpt timing/summary_$(m)_$(c).txt))
+
+# $(call handoff_chains,top,chains,netlists,out_stem)
+handoff_chains = python3 checks/scan_chains.py --top $(1) --chains $(2) --used pvf_sector=$(METAL_ECO_USED) \
+  --json $(4).json --header /dev/null $(3) > $(4).txt || { cat $(4).txt; exit 1; }
+
+.PHONY: handoff-eco
+handoff-eco: views-sector-eco gds-top-eco metal-eco
+	@rm -rf $(HANDOFF_ECO_DIR)
+	@mkdir -p $(HANDOFF_ECO_SECTOR) $(HANDOFF_ECO_TOP) $(HANDOFF_ECO_DIR)/timing $(HANDOFF_ECO_DIR)/ir
+	cp $(ECO_VIEW_FILES) $(HANDOFF_ECO_SECTOR)/
+	cp $(ECO_SECTOR)/patch.txt $(HANDOFF_ECO_SECTOR)/pvf_sector_metal.eco
+	grep -h '^metal_eco:\|DRT-0199' $(ECO_SECTOR)/logs/metal_eco.log > $(HANDOFF_ECO_SECTOR)/pvf_sector_metal_eco.txt
+	cp $(ECO_SECTOR_SIGNOFF_OUT)/report.json $(HANDOFF_ECO_SECTOR)/pvf_sector_eco_report.json
+	python3 flow/handoff/spare_list.py $(METAL_ECO_DEF) $(HANDOFF_ECO_SECTOR)/pvf_sector_spares.csv \
+	  --used $(METAL_ECO_USED)
+	python3 flow/handoff/spare_list.py $(TOP_DIR)/final.def $(HANDOFF_ECO_TOP)/pvf_top_spares.csv
+	$(call handoff_chains,pvf_sector,4,$(ECO_SECTOR)/$(METAL_ECO_FINAL).v,$(HANDOFF_ECO_SECTOR)/pvf_sector_scan_chains)
+	$(call handoff_chains,pvf_top,9,$(TOP_DIR)/final.v $(ECO_SECTOR)/$(METAL_ECO_FINAL).v,$(HANDOFF_ECO_TOP)/pvf_top_scan_chains)
+	$(or $(PYTHON_EXE),python3) flow/handoff/handoff_gds.py --gds $(ECO_TOP)/final.gds --tech $(ECO_TOP)/klayout.lyt \
+	  --lef $(abspath $(TOP_PLL_LEF)) $(MACRO_LEFS) --partition pvf_sector --partitions 8 \
+	  --hierarchy $(HANDOFF_ECO_TOP)/hierarchy.txt --out $(HANDOFF_ECO_TOP)/pvf_top.gds
+	test -f $(ECO_CHECKS)/flat/summary_shift_ff.txt || $(MAKE) --no-print-directory flat-timing $(eco_checks)
+	cp $(ECO_CHECKS)/flat/flat_*.rpt $(ECO_CHECKS)/flat/summary_*.txt $(HANDOFF_ECO_DIR)/timing/
+	$(MAKE) --no-print-directory -s ir-levels $(eco_checks) > $(HANDOFF_ECO_DIR)/ir/ir_drop.txt \
+	  || { cat $(HANDOFF_ECO_DIR)/ir/ir_drop.txt; exit 1; }
+	python3 flow/handoff/manifest.py $(HANDOFF_ECO_DIR) --run '$(HANDOFF_RUN)' --expect $(HANDOFF_ECO_FILES)

@@ -13,7 +13,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="routed DEF")
     parser.add_argument("out", help="CSV file")
+    parser.add_argument("--used", help="spares that a metal-only change uses, one instance a line")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            used = {line.strip() for line in stream if line.strip()}
 
     units = None
     rows = []
@@ -26,13 +32,18 @@ def main():
                 rows.append(match.groups())
     if units is None or not rows:
         sys.exit(f"spare list: no units or no spare cell in {args.layout}")
+    unknown = sorted(used - {row[0] for row in rows})
+    if unknown:
+        sys.exit(f"spare list: used spares not in {args.layout}: {' '.join(unknown)}")
 
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["instance", "island", "type", "cell", "x_um", "y_um", "orientation"])
+        writer.writerow(["instance", "island", "type", "cell", "x_um", "y_um", "orientation", "used"])
         for name, island, kind, cell, x, y, orient in rows:
-            writer.writerow([name, int(island), kind, cell, f"{int(x) / units:.3f}", f"{int(y) / units:.3f}", orient])
-    print(f"spare list: {len(rows)} cells in {len({row[1] for row in rows})} islands written to {args.out}")
+            writer.writerow([name, int(island), kind, cell, f"{int(x) / units:.3f}", f"{int(y) / units:.3f}", orient,
+                             "yes" if name in used else "no"])
+    print(f"spare list: {len(rows)} cells in {len({row[1] for row in rows})} islands, {len(used)} used, "
+          f"written to {args.out}")
 
 
 if __name__ == "__main__":
