@@ -6,19 +6,20 @@ include  = "signoff/pvf_top.limits.toml"
 design   = "designs/pvf_top_eco.json"
 patience = 2
 
-# The patched partition: the round's folder, its views and its own run,
-# which make passes on (-D round=, sector_views=, sector_run=).
+# The round's folders of the patched partition and of the top, the
+# partition's views and its own run, which make passes on (-D).
 [vars]
 round        = "build/eco/pvf_sector"
+top_round    = "build/eco/pvf_top"
 sector_views = "build/eco/pvf_sector/handoff"
 sector_run   = "build/signoff/pvf_sector.eco"
 
-# The top's own layout and netlist are release 1.3's. Its stream holds the
-# patched partition.
+# The top's netlist and layout are release 1.3's, the layout copied into
+# the round's folder. Its stream holds the patched partition.
 [files]
 synth = "build/synth/pvf_top/pvf_top.v"
-def   = "build/pvf_top/final.def"
-gds   = "build/eco/pvf_top/final.gds"
+def   = "$top_round/final.def"
+gds   = "$top_round/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base layers

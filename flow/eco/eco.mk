@@ -91,15 +91,22 @@ views-sector-eco: $(ECO_VIEW_FILES)
 # Top GDS
 # ----------------------------------------------------------------------------
 
-# The top's own layout is release 1.3's. Its DEF is copied beside the
-# technology file, whose LEF paths count from the DEF's folder, and streamed
-# as the top's GDS rule does with the patched partition's layout.
-$(ECO_STAMP)_top_gds.sha: $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef FORCE
-	$(call stamp,$(TOP_DIR)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef $(TOP_PLL_LEF) $(TECH_LEF),)
+# The top's own layout is release 1.3's, copied into the round's top folder,
+# where the sign-off judges it against the release's. The copy is streamed
+# there, beside its technology file, whose LEF paths count from the DEF's
+# folder, as the top's GDS rule does, with the patched partition's layout.
+$(ECO_STAMP)_top.sha: FORCE
+	$(call stamp,$(TOP_DIR)/final.def,)
+
+$(ECO_TOP)/final.def: $(ECO_STAMP)_top.sha
+	@mkdir -p $(@D)
+	@cp $(TOP_DIR)/final.def $@
+
+$(ECO_STAMP)_top_gds.sha: $(ECO_TOP)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef FORCE
+	$(call stamp,$(ECO_TOP)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef $(TOP_PLL_LEF) $(TECH_LEF),)
 
 $(ECO_TOP)/final.gds: $(ECO_STAMP)_top_gds.sha
 	@mkdir -p $(ECO_TOP)/objects $(ECO_TOP)/logs
-	@cp $(TOP_DIR)/final.def $(ECO_TOP)/final.def
 	@cp $(TECH_LEF) $(ECO_TOP)/objects/klayout_tech.lef
 	@$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO_TOP)/klayout.lyt \
@@ -131,7 +138,8 @@ ECO_SECTOR_SIGNOFF_ONLY ?=
 ECO_TOP_SIGNOFF_ONLY    ?=
 
 eco_sector_vars = -D round=$(ECO_SECTOR)
-eco_top_vars    = -D round=$(ECO_SECTOR) -D sector_views=$(ECO_VIEWS) -D sector_run=$(ECO_SECTOR_SIGNOFF_OUT)
+eco_top_vars    = -D round=$(ECO_SECTOR) -D top_round=$(ECO_TOP) -D sector_views=$(ECO_VIEWS) \
+  -D sector_run=$(ECO_SECTOR_SIGNOFF_OUT)
 
 .PHONY: signoff-sector-eco signoff-top-eco release-eco release-sector-eco release-top-eco
 signoff-sector-eco: $(ECO_NETLIST) $(METAL_ECO_GDS)
