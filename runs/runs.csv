@@ -67,3 +67,6 @@ R5,pvf_top,signoff,d160357,424.494x213.84,,,-1.5,0,,,,18886,slack failed: hold i
 R6,pvf_sector,signoff,9a032ea,96.12x71.82,,,,,,,,,stopped in the partition's sign-off: the flat check failed on the same top layout in the working build (hold in shift -6.9 ps at FF on trk_data)
 R7,pvf_sector,signoff,38f45bd,96.12x71.82,+67.7,0,+0.05,0,0,2654,52.6,15818,release run of 1.3: make signoff --record from a clean checkout; SIGNOFF PASS; layout equal to B12; release bars SIGNOFF PASS
 R7,pvf_top,signoff,38f45bd,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,release run of 1.3: SIGNOFF PASS; release bars SIGNOFF PASS; IR 1.323% VDD 1.372% VSS; layout equal to C33; own checks failed scan shift on the spare flops at 38f45bd and pass at a356c9f
+M4,pvf_sector,eco signoff,bb72c12,96.12x71.82,-209.2,-209.2,+0.05,,0,2654,52.6,15818,trial patch through the ECO round and the partition's ECO configuration (lock size structure frozen placement routing timing goals record); frozen and routing PASS; setup FAIL on the trial's gate chain; record has no row
+M4,pvf_top,eco signoff,98649d1,424.494x213.84,+47.9,0,+5.5,,,,,18937,top ECO configuration on the trial's partition views (lock frozen timing levels); timing PASS with release 1.3's figures; levels FAIL (partial partition run); frozen refused as the start is the final layout and open by a tool row
+M5,pvf_sector,eco signoff,0c0af28,96.12x71.82,,,,,,,,,partition ECO configuration pointed at release 1.3's unpatched layout: equiv and rtl FAIL on u_score_out.score_data[0] with six limit_pipe registers unpartnered
