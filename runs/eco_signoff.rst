@@ -220,3 +220,10 @@ at SS (13.0 to 13.1 ps).
   levels, which the partial runs lack. No hand-off of release 1.3.1 exists.
 - The top's configuration can give SIGNOFF OPEN at best while its frozen
   check stands on the pending list.
+- The stamps of release 1.3's stages hash the settings with the hooks'
+  absolute paths (``tools/pnr_post_sdc.tcl`` and others, through
+  ``CURDIR``), and the GDS rules read ``flow/pvf_sector/gds.py`` by date, so
+  a copied build in a checkout at another path rebuilds from the
+  floorplan. In this copy the first ``eco-top`` rebuilt the partition to
+  placement and the top to its hold repair stage, and every DEF came out
+  equal to release 1.3's, byte for byte.
