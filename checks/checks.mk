@@ -19,9 +19,10 @@ CHECKS_DIR   := $(BUILD)/checks
 CHECK_SECTOR_STAGE   ?= 8_final
 CHECK_TOP_STAGE      ?= final
 
-CHECK_SECTOR_ODB     ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).odb
-CHECK_SECTOR_DEF     ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).def
-CHECK_SECTOR_NETLIST ?= $(SECTOR_DIR)/$(CHECK_SECTOR_STAGE).v
+CHECK_SECTOR_DIR     ?= $(SECTOR_DIR)
+CHECK_SECTOR_ODB     ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).odb
+CHECK_SECTOR_DEF     ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).def
+CHECK_SECTOR_NETLIST ?= $(CHECK_SECTOR_DIR)/$(CHECK_SECTOR_STAGE).v
 CHECK_TOP_ODB        ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).odb
 CHECK_TOP_DEF        ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).def
 CHECK_TOP_NETLIST    ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
@@ -30,13 +31,18 @@ CHECK_TOP_NETLIST    ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
 # $(call sector_spef,corner) and $(call top_spef,corner)
 estimate_spef = $(CHECKS_DIR)/estimate/$(1)_$(2).spef
 sector_spef   = $(or $(CHECK_SECTOR_SPEF),$(if $(filter 8_final,$(CHECK_SECTOR_STAGE)),\
-  $(SECTOR_DIR)/8_final_$(1).spef,$(call estimate_spef,pvf_sector,$(CHECK_SECTOR_STAGE))))
+  $(CHECK_SECTOR_DIR)/8_final_$(1).spef,$(call estimate_spef,pvf_sector,$(CHECK_SECTOR_STAGE))))
 top_spef      = $(or $(CHECK_TOP_SPEF),$(if $(filter final,$(CHECK_TOP_STAGE)),\
   $(TOP_DIR)/final.spef,$(call estimate_spef,pvf_top,$(CHECK_TOP_STAGE))))
 
 # Port budgets follow the tree once it is built, from the clock tree stage.
 tree_built           = $(if $(filter 2_% 3_% 4_%,$(1)),0,1)
 CHECK_TREE_BUILT     ?= $(call tree_built,$(CHECK_TOP_STAGE))
+
+# Spares that a metal-only change of the partition uses, one instance a
+# line. The scan and spare checks read them apart from the unused ones.
+CHECK_USED_SPARES    ?=
+scan_used             = $(if $(CHECK_USED_SPARES),--used pvf_sector=$(CHECK_USED_SPARES))
 
 # Sign-off reports whose ir figures are held to the shared limits
 CHECK_SECTOR_REPORT  ?= $(or $(SECTOR_SIGNOFF_OUT),$(BUILD)/signoff/pvf_sector.full)/report.json
@@ -107,7 +113,7 @@ define scan_shift
 	    > $(CHECKS_DIR)/scan_$(1)/netlist_$$index.v || exit 1; \
 	  index=$$((index + 1)); \
 	done
-	@python3 checks/scan_chains.py --top $(1) --chains $(2) \
+	@python3 checks/scan_chains.py --top $(1) --chains $(2) $(scan_used) \
 	  --json $(CHECKS_DIR)/scan_$(1)/chains.json --header $(CHECKS_DIR)/scan_$(1)/chains.svh \
 	  $(CHECKS_DIR)/scan_$(1)/netlist_*.v | tee $(CHECKS_DIR)/scan_$(1)/trace.txt; \
 	trace=$${PIPESTATUS[0]}; \
@@ -295,7 +301,8 @@ spare_check = python3 checks/spare_cells.py --lef $(CELL_LEFS) $(1) --mix '$(SPA
 spare-cells:
 	@status=0; \
 	$(call spare_check,$(MACRO_LEFS)) --def $(CHECK_SECTOR_DEF) --level pvf_sector \
-	  --reach $(SECTOR_SPARE_REACH) --keep-out 'fakeregfile_*:$(SECTOR_MACRO_HALO)' || status=1; \
+	  --reach $(SECTOR_SPARE_REACH) --keep-out 'fakeregfile_*:$(SECTOR_MACRO_HALO)' \
+	  $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES)) || status=1; \
 	$(call spare_check,$(top_lefs)) --def $(CHECK_TOP_DEF) --level pvf_top \
 	  --reach $(TOP_SPARE_REACH) --keep-out 'pvf_pll:$(TOP_PLL_HALO)' 'pvf_sector:0' --spine || status=1; \
 	exit $$status
@@ -349,7 +356,7 @@ checks-faults:
 
 $(FAULTS)/chains.json: $(CHECK_SECTOR_NETLIST) checks/scan_chains.py
 	@mkdir -p $(@D)
-	@python3 checks/scan_chains.py --top pvf_sector --chains 4 --json $@ \
+	@python3 checks/scan_chains.py --top pvf_sector --chains 4 $(scan_used) --json $@ \
 	  --header $(@D)/chains.svh $(CHECK_SECTOR_NETLIST) > /dev/null
 
 fault-scan-enable: $(FAULTS)/chains.json
@@ -427,4 +434,50 @@ fault-spare-type:
 
 fault-spare-chained: $(FAULTS)/chains.json
 	$(call fault,spare-chained,$(FAULT) spare-chained $(CHECK_SECTOR_NETLIST) $< $(FAULTS)/spare-chained/pvf_sector.v,\
-	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* spare flops)
+	  scan-shift-sector CHECK_SECTOR_NETLIST=$(FAULTS)/spare-chained/pvf_sector.v,^FAIL  [0-9]* unused spare flops)
+
+fault-spare-used:
+	$(call fault,spare-used,: > $(FAULTS)/spare-used/used_spares.txt; echo "the list of used spares emptied",\
+	  spare-cells CHECK_USED_SPARES=$(FAULTS)/spare-used/used_spares.txt,^FAIL  [0-9]* spare inputs on tie cells)
+
+# ----------------------------------------------------------------------------
+# The changed design
+# ----------------------------------------------------------------------------
+
+# Every check again, with the metal-only round's partition (netlist, layout,
+# SPEF, views, used spares) in place of the release's, the patched RTL, and
+# the round's sign-off reports. The top's own layout is release 1.3's.
+eco_checks = CHECKS_DIR=$(ECO_CHECKS) FAULTS=$(ECO_CHECKS)/faults \
+  CHECK_SECTOR_DIR=$(ECO_SECTOR) CHECK_USED_SPARES=$(METAL_ECO_USED) CHECK_TOP_DEF=$(ECO_TOP)/final.def \
+  TOP_SECTOR_LEF=$(ECO_VIEWS)/pvf_sector.lef TOP_SECTOR_LIB=$(ECO_VIEWS)/pvf_sector_ss.lib \
+  RESET_RTL_sector='$(ECO_SECTOR_RTL) $(SIM_MACRO_MODELS)' \
+  RESET_RTL_top='$(ECO_SECTOR_RTL) $(ECO_TOP_RTL) $(SIM_MACRO_MODELS) $(SIM_PLL_MODELS)' \
+  CHECK_SECTOR_REPORT=$(ECO_SECTOR_SIGNOFF_OUT)/report.json CHECK_TOP_REPORT=$(ECO_TOP_SIGNOFF_OUT)/report.json
+
+# The sign-off refuses a frozen check whose start equals the final layout,
+# as the top's does while the change stays inside the partition. This check
+# stands in, and fails once the top's layout differs, when the sign-off's
+# own frozen check can judge it.
+top-frozen-eco:
+	@if cmp -s $(CHECK_TOP_DEF) $(TOP_DIR)/final.def; then \
+	  echo "PASS  $(CHECK_TOP_DEF) is release 1.3's top layout $(TOP_DIR)/final.def, byte for byte"; \
+	else \
+	  echo "FAIL  $(CHECK_TOP_DEF) differs from $(TOP_DIR)/final.def: judge it by the sign-off's frozen check"; \
+	  exit 1; \
+	fi
+
+fault-top-frozen:
+	$(call fault,top-frozen,$(FAULT) halo-cell $(CHECK_TOP_DEF) $(FAULTS)/top-frozen/pvf_top.def,\
+	  top-frozen-eco CHECK_TOP_DEF=$(FAULTS)/top-frozen/pvf_top.def,^FAIL  .* differs from)
+
+# The faults of the checks that only the changed design has
+ECO_FAULT_NAMES := spare-chained spare-used top-frozen
+
+.PHONY: signoff-checks-eco checks-faults-eco fault-spare-used top-frozen-eco fault-top-frozen
+signoff-checks-eco:
+	@$(MAKE) --no-print-directory signoff-checks $(eco_checks) CHECK_ORDER='$(CHECK_ORDER) top-frozen-eco'
+
+checks-faults-eco:
+	@failed=""; for name in $(ECO_FAULT_NAMES); do \
+	  $(MAKE) --no-print-directory fault-$$name $(eco_checks) || failed="$$failed $$name"; \
+	done; test -z "$$failed" || { echo "faults not seen:$$failed"; exit 1; }
