@@ -446,7 +446,8 @@ fault-spare-used:
 
 # Every check again, with the metal-only round's partition (netlist, layout,
 # SPEF, views, used spares) in place of the release's, the patched RTL, and
-# the round's sign-off reports. The top's own layout is release 1.3's.
+# the round's sign-off reports. The top's own layout is release 1.3's, read
+# on the patched partition's abstract.
 eco_checks = CHECKS_DIR=$(ECO_CHECKS) FAULTS=$(ECO_CHECKS)/faults \
   CHECK_SECTOR_DIR=$(ECO_SECTOR) CHECK_USED_SPARES=$(METAL_ECO_USED) CHECK_TOP_DEF=$(ECO_TOP)/final.def \
   TOP_SECTOR_LEF=$(ECO_VIEWS)/pvf_sector.lef TOP_SECTOR_LIB=$(ECO_VIEWS)/pvf_sector_ss.lib \
@@ -454,28 +455,12 @@ eco_checks = CHECKS_DIR=$(ECO_CHECKS) FAULTS=$(ECO_CHECKS)/faults \
   RESET_RTL_top='$(ECO_SECTOR_RTL) $(ECO_TOP_RTL) $(SIM_MACRO_MODELS) $(SIM_PLL_MODELS)' \
   CHECK_SECTOR_REPORT=$(ECO_SECTOR_SIGNOFF_OUT)/report.json CHECK_TOP_REPORT=$(ECO_TOP_SIGNOFF_OUT)/report.json
 
-# The sign-off refuses a frozen check whose start equals the final layout,
-# as the top's does while the change stays inside the partition. This check
-# stands in, and fails once the top's layout differs, when the sign-off's
-# own frozen check can judge it.
-top-frozen-eco:
-	@if cmp -s $(CHECK_TOP_DEF) $(TOP_DIR)/final.def; then \
-	  echo "PASS  $(CHECK_TOP_DEF) is release 1.3's top layout $(TOP_DIR)/final.def, byte for byte"; \
-	else \
-	  echo "FAIL  $(CHECK_TOP_DEF) differs from $(TOP_DIR)/final.def: judge it by the sign-off's frozen check"; \
-	  exit 1; \
-	fi
-
-fault-top-frozen:
-	$(call fault,top-frozen,$(FAULT) halo-cell $(CHECK_TOP_DEF) $(FAULTS)/top-frozen/pvf_top.def,\
-	  top-frozen-eco CHECK_TOP_DEF=$(FAULTS)/top-frozen/pvf_top.def,^FAIL  .* differs from)
-
 # The faults of the checks that only the changed design has
-ECO_FAULT_NAMES := spare-chained spare-used top-frozen
+ECO_FAULT_NAMES := spare-chained spare-used
 
-.PHONY: signoff-checks-eco checks-faults-eco fault-spare-used top-frozen-eco fault-top-frozen
+.PHONY: signoff-checks-eco checks-faults-eco fault-spare-used
 signoff-checks-eco:
-	@$(MAKE) --no-print-directory signoff-checks $(eco_checks) CHECK_ORDER='$(CHECK_ORDER) top-frozen-eco'
+	@$(MAKE) --no-print-directory signoff-checks $(eco_checks)
 
 checks-faults-eco:
 	@failed=""; for name in $(ECO_FAULT_NAMES); do \

@@ -14,10 +14,12 @@ top_round    = "build/eco/pvf_top"
 sector_views = "build/eco/pvf_sector/handoff"
 sector_run   = "build/signoff/pvf_sector.eco"
 
-# The top's netlist and layout are release 1.3's, the layout copied into
-# the round's folder. Its stream holds the patched partition.
+# The top's netlist and layout are release 1.3's, the layout read on the
+# patched partition's abstract into the round's database. Its stream holds
+# the patched partition.
 [files]
 synth = "build/synth/pvf_top/pvf_top.v"
+odb   = "$top_round/final.odb"
 def   = "$top_round/final.def"
 gds   = "$top_round/final.gds"
 

@@ -91,16 +91,21 @@ views-sector-eco: $(ECO_VIEW_FILES)
 # Top GDS
 # ----------------------------------------------------------------------------
 
-# The top's own layout is release 1.3's, copied into the round's top folder,
-# where the sign-off judges it against the release's. The copy is streamed
-# there, beside its technology file, whose LEF paths count from the DEF's
-# folder, as the top's GDS rule does, with the patched partition's layout.
-$(ECO_STAMP)_top.sha: FORCE
-	$(call stamp,$(TOP_DIR)/final.def,)
+# The top's own layout is release 1.3's, read with the patched partition's
+# abstract and written as the round's top database, which the sign-off
+# judges against the release's. It is streamed there, beside its technology
+# file, whose LEF paths count from the DEF's folder, as the top's GDS rule
+# does, with the patched partition's layout.
+$(ECO_STAMP)_top.sha: $(ECO_VIEWS)/pvf_sector.lef FORCE
+	$(call stamp,$(TOP_DIR)/final.def $(ECO_VIEWS)/pvf_sector.lef flow/eco/top_database.tcl,)
 
 $(ECO_TOP)/final.def: $(ECO_STAMP)_top.sha
-	@mkdir -p $(@D)
-	@cp $(TOP_DIR)/final.def $@
+	@mkdir -p $(@D)/logs
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+	  MACRO_LEFS='$(abspath $(ECO_VIEWS)/pvf_sector.lef $(TOP_PLL_LEF))' \
+	  TOP_RELEASE_DEF=$(abspath $(TOP_DIR))/final.def ECO_TOP=$(abspath $(@D)) \
+	  $(call layout,flow/eco/top_database.tcl,$(@D)/logs/top_database.log)
+	@grep '^top_database:' $(@D)/logs/top_database.log
 
 $(ECO_STAMP)_top_gds.sha: $(ECO_TOP)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef FORCE
 	$(call stamp,$(ECO_TOP)/final.def $(METAL_ECO_GDS) $(ECO_VIEWS)/pvf_sector.lef $(TOP_PLL_LEF) $(TECH_LEF),)
