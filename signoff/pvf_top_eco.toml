@@ -15,11 +15,10 @@ sector_views = "build/eco/pvf_sector/handoff"
 sector_run   = "build/signoff/pvf_sector.eco"
 
 # The top's netlist and layout are release 1.3's, the layout read on the
-# patched partition's abstract into the round's database. Its stream holds
-# the patched partition.
+# patched partition's abstract and written again as the round's DEF. Its
+# stream holds the patched partition.
 [files]
 synth = "build/synth/pvf_top/pvf_top.v"
-odb   = "$top_round/final.odb"
 def   = "$top_round/final.def"
 gds   = "$top_round/final.gds"
 
