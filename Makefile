@@ -281,6 +281,7 @@ include flow/common/hold_cells.mk
 include flow/common/correlate.mk
 include flow/handoff/handoff.mk
 include flow/common/metal_eco.mk
+include eco/source.mk
 
 .PHONY: clean-sector
 clean-sector:
@@ -359,8 +360,8 @@ early-top: $(TOP_NETLIST)
 	  --out $(BUILD)/signoff/pvf_top.early
 
 CI_LOG_DIR := $(BUILD)/ci
-CI_ORDER   := check-model function-top function-sector ci-flow early-sector \
-              abstract-sector early-top
+CI_ORDER   := check-model check-model-eco function-top function-sector function-sector-eco \
+              ci-flow early-sector abstract-sector early-top
 
 # Every step runs and is timed, and the target fails if any step failed.
 .PHONY: ci
