@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e20f39d..8e445a9 100755
+index e20f39d..3442a36 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -331,6 +331,110 @@ def random_traffic():
+@@ -331,6 +331,111 @@ def random_traffic():
      return traffic, coefs
  
  
@@ -75,7 +75,8 @@ index e20f39d..8e445a9 100755
 +def limit_traffic():
 +    rng = random.Random(0xD127)
 +    traffic = Traffic()
-+    near = [125, 126, 127, 128]
++    # 127 with one bit of d cleared, so that each bit is seen at 0 alone
++    near = [127 - (1 << bit) for bit in range(7)] + [127, 128]
 +    both = near + [-offset for offset in near]
 +
 +    traffic.event("limit_centre", limit_event(rng, 128, both + [129, -129, 600, -600, 2039, -2056]))
@@ -104,7 +105,7 @@ index e20f39d..8e445a9 100755
 +            if above:
 +                key = max(min(offset, 129), -129)
 +                seen[key] = seen.get(key, 0) + 1
-+    wanted = [125, 126, 127, 128, 129]
++    wanted = [127 - (1 << bit) for bit in range(7)] + [127, 128, 129]
 +    missing = [key for key in wanted + [-key for key in wanted] if not seen.get(key)]
 +    if missing:
 +        raise AssertionError(f"no track at or above its threshold at z0 - vz0 = {missing}")
@@ -113,7 +114,7 @@ index e20f39d..8e445a9 100755
  # ============================================================================
  # Case files
  # ============================================================================
-@@ -364,21 +468,26 @@ def case_files(traffic, coefs, frame_exceptions):
+@@ -364,21 +469,26 @@ def case_files(traffic, coefs, frame_exceptions):
      return {name: "\n".join(lines) + "\n" for name, lines in files.items()}, results
  
  
@@ -145,7 +146,7 @@ index e20f39d..8e445a9 100755
  }
  
  
-@@ -390,11 +499,13 @@ def main():
+@@ -390,11 +500,13 @@ def main():
      arguments = parser.parse_args()
  
      stale = []
@@ -366,7 +367,7 @@ index 9a55a42..567c487 100644
                      spare.push_back(lane);
                  else
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 9a2c517..0ba66d9 100644
+index 9a2c517..1bc1d5d 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -20,7 +20,8 @@ the model without writing (exit status 1 when a file is out of date):
@@ -395,13 +396,14 @@ index 9a2c517..0ba66d9 100644
 +100.
 +
 +Each event has 16 tracks of weight 60 to 100 in its vertex bin. Every
-+partition adds tracks of weight 0 at z0 - vz0 = 125, 126, 127 and 128, with
-+either sign where z0 stays in range, and at the distances beyond the limit
-+that the following table gives. Tracks in even partitions score exactly
++partition adds tracks of weight 0 at z0 - vz0 = 127 and 128 and at 63, 95,
++111, 119, 123, 125 and 126, which are 127 with one bit cleared, with either
++sign where z0 stays in range, and at the distances beyond the limit that
++the following table gives. Tracks in even partitions score exactly
 +their threshold and those in odd partitions 1 to 40 above it. Four more
 +tracks in every partition, at 126 and 127 with either sign, score one below
-+the threshold. The flag is therefore 1 up to 126 and 0 from 127 on, although
-+every score stays at or above the threshold.
++the threshold. For the tracks at or above their threshold, the flag is
++therefore 1 up to 126 and 0 from 127 on.
 +
 +===== ====================== ========= ======== =================================
 +Seq   Name                   Bin       vz0      z0 - vz0 beyond the limit
@@ -415,6 +417,5 @@ index 9a2c517..0ba66d9 100644
 +
 +Events 3 and 4 have tracks on one side of the vertex only. Their
 +differences need 13 bits, which a 12-bit subtraction would turn into tracks
-+near the vertex. The generator fails if any flag breaks the rule, or if no
-+track at or above its threshold stands at one of the distances 125 to 128
-+or beyond, on either side.
++near the vertex. The generator fails if any flag breaks the rule, or if one
++of these distances, on either side, has no track at or above its threshold.
