@@ -25,8 +25,9 @@ Target                   Result
                          with ``used_spares.txt`` from its join statements
 ``views-sector-eco``     LEF and one Liberty view a corner, each in a session of its own,
                          in ``build/eco/pvf_sector/handoff``
-``gds-top-eco``          release 1.3's top DEF copied to ``build/eco/pvf_top`` and
-                         streamed with the patched partition
+``gds-top-eco``          release 1.3's top DEF read on the patched partition's LEF and
+                         written again into ``build/eco/pvf_top``, then streamed with
+                         the patched partition
 ``signoff-sector-eco``   ``signoff/pvf_sector_eco.toml``, out
                          ``build/signoff/pvf_sector.eco``
 ``signoff-top-eco``      ``signoff/pvf_top_eco.toml``, out ``build/signoff/pvf_top.eco``
@@ -132,9 +133,18 @@ its start, which it does while the change stays inside the partition:
    ERROR frozen       0 of 1 items passed, 7 s
            error run: frozen.start is the final layout itself
 
-It stands in ``signoff/pending`` as a ``tool:`` row, and the own check
-``top-frozen-eco`` compares the top's layout with release 1.3's byte for
-byte in its place.
+It stood in ``signoff/pending`` as a ``tool:`` row, with an own byte
+comparison ``top-frozen-eco`` in its place. Both were taken out again
+(commits 5bde77c and 646a0b2): the top's ECO stage
+(``flow/eco/top_database.tcl``) now reads release 1.3's top DEF with the
+patched partition's LEF and writes the round's DEF, which the frozen check
+compares with the release DEF. The two differ in form only: the ``VDDA``
+pin is written with ``+ SPECIAL``, and the region groups list their cells
+in another order. The frozen check then ran and passed, with cells_added,
+cells_removed, cells_resized, cells_moved and nets_rerouted all 0. A
+laypnr database cannot serve instead, because the sign-off's reader
+refuses its newer schema (``incompatible database schema revision 0.139 >
+0.129``).
 
 The own checks on the changed design passed reset X at both levels, PLL
 keep-out, lock readers, floorplan targets, clock trees and spare cells. The
@@ -185,7 +195,8 @@ now inverting, chain 1 no longer, chain 2 still, with 1,013, 1,016 and
    FAIL  18 unused spare flops (spare_*) stay off the chains (6 on one: spare_i02_dff)
 
 The faults of the checks that read the list were planted on that round
-(``make checks-faults-eco``) and each failed with its line:
+(``make checks-faults-eco``) and each failed with its line (a third fault,
+of the byte comparison that has since gone, is left out here):
 
 .. code-block:: text
 
@@ -193,8 +204,6 @@ The faults of the checks that read the list were planted on that round
          FAIL  13 unused spare flops (spare_*) stay off the chains (1 on one: spare_i99_dff)
    seen  spare-used   the list of used spares emptied
          FAIL  421 spare inputs on tie cells, outputs open (70 otherwise: ...)
-   seen  top-frozen   _13096_ moved 2 um west of the PLL, into its halo
-         FAIL  build/eco/checks/faults/top-frozen/pvf_top.def differs from build/pvf_top/final.def: ...
 
 On release 1.3's databases the spare check still applies the reach rule
 and passes (17.0 to 17.4 um in the partition, 27.1 to 27.5 um at the top),
@@ -218,8 +227,6 @@ at SS (13.0 to 13.1 ps).
 - ``handoff-eco`` was run on the draft round with the trial's sign-off
   report standing in, to try the folder, and stopped at the drop of both
   levels, which the partial runs lack. No hand-off of release 1.3.1 exists.
-- The top's configuration can give SIGNOFF OPEN at best while its frozen
-  check stands on the pending list.
 - The stamps of release 1.3's stages hash the settings with the hooks'
   absolute paths (``tools/pnr_post_sdc.tcl`` and others, through
   ``CURDIR``), and the GDS rules read ``flow/pvf_sector/gds.py`` by date, so
