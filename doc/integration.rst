@@ -345,9 +345,13 @@ Path                                  Contents
                                       the run
 ===================================== ========================================================
 
-Release 1.3.1 changes the partition in metal only. ``make handoff-eco``
-collects what changes under ``build/handoff-1.3.1``, as the following table
-gives, and the other files of release 1.3 stand as they are.
+Release 1.3.1 changes the partition in metal only: a score lane's
+``flag`` also needs the track's distance input below its limit
+(specification, section 12). Ports, pins, outline, LEF, budgets and
+constraints are those of release 1.3, and the top's own layout is
+unchanged. ``make handoff-eco`` collects what changes under
+``build/handoff-1.3.1``, as the following table gives, and the other files
+of release 1.3 stand as they are.
 
 ========================================== ======================================================
 Path                                       Contents

@@ -70,3 +70,8 @@ R7,pvf_top,signoff,38f45bd,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,release r
 M4,pvf_sector,eco signoff,bb72c12,96.12x71.82,-209.2,-209.2,+0.05,,0,2654,52.6,15818,trial patch through the ECO round and the partition's ECO configuration (lock size structure frozen placement routing timing goals record); frozen and routing PASS; setup FAIL on the trial's gate chain; record has no row
 M4,pvf_top,eco signoff,98649d1,424.494x213.84,+47.9,0,+5.5,,,,,18937,top ECO configuration on the trial's partition views (lock frozen timing levels); timing PASS with release 1.3's figures; levels FAIL (partial partition run); frozen refused as the start is the final layout and open by a tool row
 M5,pvf_sector,eco signoff,0c0af28,96.12x71.82,,,,,,,,,partition ECO configuration pointed at release 1.3's unpatched layout: equiv and rtl FAIL on u_score_out.score_data[0] with six limit_pipe registers unpartnered
+M6,pvf_sector,eco,56ee59d,96.12x71.82,+67.7,0,+0.042,0,0,2654,52.6,15818,release 1.3.1 metal round: 107 statements on 23 spares of six islands; 53 nets touched; 0 router violations; sign-off of the ECO configuration passed every group but record in the working build; flow timer worst setup +60.89 and hold +2.46 ps unchanged
+R8,pvf_sector,signoff,33f4bc2,96.12x71.82,+67.7,0,+0.05,0,0,2654,52.6,15818,release run of 1.3.1: release 1.3's partition rebuilt (layout equal to R7) and SIGNOFF PASS
+R8,pvf_top,signoff,33f4bc2,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,release run of 1.3.1: release 1.3's top rebuilt (layout equal to R7) and SIGNOFF PASS
+R8,pvf_sector_eco,signoff,33f4bc2,96.12x71.82,+67.7,0,+0.042,0,0,2654,52.6,15818,release run of 1.3.1: the metal round (layout equal to M6) and the partition's ECO configuration SIGNOFF PASS; frozen cells_added 2 (tie spares) removed moved resized 0
+R8,pvf_top_eco,signoff,33f4bc2,424.494x213.84,+47.9,0,+5.5,0,0,2663,,18937,release run of 1.3.1: top ECO configuration on the patched partitions SIGNOFF PASS; frozen all 0; IR 1.323% VDD 1.372% VSS
