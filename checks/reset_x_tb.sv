@@ -72,11 +72,12 @@ module reset_x_tb;
          dut.u_sector_``k.trk_valid, dut.u_sector_``k.trk_last, \
          dut.u_sector_``k.hist_start, dut.u_sector_``k.vtx_valid, \
          dut.u_sector_``k.ring_shift, dut.u_sector_``k.ring_update, \
+         dut.u_sector_``k.ring_both_rst, \
          dut.u_sector_``k.hist_ready, dut.u_sector_``k.hist_valid, \
          dut.u_sector_``k.score_valid, dut.u_sector_``k.score_last, \
          dut.u_sector_``k.ring_in, dut.u_sector_``k.ring_out}
 
-    localparam int SIGNALS = 10 + 8 * 14;
+    localparam int SIGNALS = 10 + 8 * 15;
     wire [SIGNALS-1:0] control = {
         res_valid, res_vertex, res_last, res_lane_valid, ring_out,
         clk_fwd_west, clk_fwd_east,
@@ -88,8 +89,8 @@ module reset_x_tb;
         string ports [9] = '{"res_valid", "res_vertex", "res_last", "res_lane_valid[3]",
                              "res_lane_valid[2]", "res_lane_valid[1]", "res_lane_valid[0]",
                              "ring_out", "clk_fwd_west"};
-        string sector [14] = '{"rst_n", "rst_ring_n", "trk_valid", "trk_last", "hist_start",
-                               "vtx_valid", "ring_shift", "ring_update", "hist_ready",
+        string sector [15] = '{"rst_n", "rst_ring_n", "trk_valid", "trk_last", "hist_start",
+                               "vtx_valid", "ring_shift", "ring_update", "ring_both_rst", "hist_ready",
                                "hist_valid", "score_valid", "score_last", "ring_in", "ring_out"};
         int from_top = SIGNALS - 1 - index;
         if (from_top < 9) begin
@@ -99,7 +100,7 @@ module reset_x_tb;
             return "clk_fwd_east";
         end
         from_top -= 10;
-        return $sformatf("u_sector_%0d.%s", from_top / 14, sector[from_top % 14]);
+        return $sformatf("u_sector_%0d.%s", from_top / 15, sector[from_top % 15]);
     endfunction
 `else
     wire        hist_ready;
@@ -132,6 +133,8 @@ module reset_x_tb;
         .ring_in     (1'b0),
         .ring_shift  (1'b0),
         .ring_update (1'b0),
+        // both resets together, as the top decides them from its ports
+        .ring_both_rst (~rst_n & ~rst_ring_n),
         .ring_out    (ring_out),
         .test_mode   (1'b0),
         .scan_en     (1'b0),

@@ -69,6 +69,7 @@ module scan_shift_tb;
         .ring_in     (1'b0),
         .ring_shift  (1'b0),
         .ring_update (1'b0),
+        .ring_both_rst (1'b0),
         .test_mode   (1'b1),
         .scan_en     (1'b1),
         .scan_in     (scan_in),

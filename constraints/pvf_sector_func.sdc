@@ -54,7 +54,7 @@ source /opt/signoff/sdc.tcl
 set budgets {
     input   clk       mean  550   60   {trk_valid trk_last trk_data[*] hist_start vtx_valid vtx_bin[*] vtx_epoch rst_n}
     output  clk       mean  500   0    {hist_ready hist_valid hist_data[*] score_valid score_last score_data[*]}
-    input   clk_ring  pin   8000  0    {ring_in ring_shift ring_update rst_ring_n}
+    input   clk_ring  pin   8000  0    {ring_in ring_shift ring_update ring_both_rst rst_ring_n}
     output  clk_ring  pin   8000  0    {ring_out}
     output  clk_ring  pin   3000  0    {scan_out[*]}
 }

@@ -54,7 +54,7 @@ set pin_groups {
     {hist_ready hist_start hist_valid hist_data}
     {vtx_valid vtx_bin vtx_epoch}
     {score_valid score_last score_data}
-    {ring_in ring_shift ring_update ring_out}
+    {ring_in ring_shift ring_update ring_both_rst ring_out}
     {test_mode scan_en scan_in scan_out}
 }
 

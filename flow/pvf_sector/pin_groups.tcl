@@ -10,7 +10,7 @@ set pin_groups {
     histogram  {hist_ready hist_start hist_valid hist_data}
     vertex     {vtx_valid vtx_bin vtx_epoch}
     scores     {score_valid score_last score_data}
-    ring       {ring_in ring_shift ring_update ring_out}
+    ring       {ring_in ring_shift ring_update ring_both_rst ring_out}
     test       {test_mode scan_en scan_in scan_out}
 }
 

@@ -30,6 +30,7 @@ module pvf_sector #(
     input  wire        ring_in,
     input  wire        ring_shift,
     input  wire        ring_update,
+    input  wire        ring_both_rst,
     output wire        ring_out,
 
     input  wire        test_mode,
@@ -373,6 +374,7 @@ module pvf_sector #(
         .ring_in      (ring_in),
         .ring_shift   (ring_shift),
         .ring_update  (ring_update),
+        .ring_both_rst (ring_both_rst),
         .ring_out     (ring_out),
         .wgt_load     (wgt_load),
         .asc_load     (asc_load),

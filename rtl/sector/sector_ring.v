@@ -12,6 +12,7 @@ module sector_ring (
     input  wire         ring_in,
     input  wire         ring_shift,
     input  wire         ring_update,
+    input  wire         ring_both_rst,
     output wire         ring_out,
 
     input  wire         wgt_load,
@@ -33,23 +34,14 @@ module sector_ring (
     // ------------------------------------------------------------------------
 
     reg rst_ring;
+    reg both_rst;
 
+    // Both resets together are the top's decision, taken from its ports and
+    // registered here once, as the ring reset is.
     always @(posedge clk_ring) begin
         rst_ring <= ~rst_ring_n;
+        both_rst <= ring_both_rst;
     end
-
-    // The core reset is seen here through a synchronizer of its own, which no
-    // reset clears, so that both resets together can be recognized.
-    wire core_rst_ring;
-
-    pvf_sync u_core_reset_sync (
-        .clk (clk_ring),
-        .rst (1'b0),
-        .d   (rst_core),
-        .q   (core_rst_ring)
-    );
-
-    wire both_rst = rst_ring & core_rst_ring;
 
     // ------------------------------------------------------------------------
     // Status synchronizers

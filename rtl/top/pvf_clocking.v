@@ -17,6 +17,7 @@ module pvf_clocking (
     output wire       clk_fwd_east,
     output reg  [7:0] sector_rst_n,
     output reg  [7:0] sector_rst_ring_n,
+    output reg  [7:0] sector_both_rst,
     output reg  [3:0] spine_rst,
     output reg        ring_rst,
     output wire       core_rst_ring,
@@ -133,10 +134,17 @@ module pvf_clocking (
         .q   (core_rst_ring)
     );
 
+    // Both resets together are decided here alone, from the two ports, for
+    // the whole block: both_rst returns the top's update registers to their
+    // defaults, and sector_both_rst, taken at the same edge from the same
+    // inputs, carries the decision to each partition's update register.
+    wire both_rst_port = ring_rst_port & rst_port_ring;
+
     always @(posedge clk_ring_int) begin
         sector_rst_ring_n <= {8{~ring_rst_port}};
+        sector_both_rst   <= {8{both_rst_port}};
         ring_rst          <= ring_rst_port;
-        both_rst          <= ring_rst_port & rst_port_ring;
+        both_rst          <= both_rst_port;
     end
 
 endmodule

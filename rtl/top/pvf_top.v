@@ -55,6 +55,7 @@ module pvf_top (
     wire       clk_ring_int;
     wire [7:0] sector_rst_n;
     wire [7:0] sector_rst_ring_n;
+    wire [7:0] sector_both_rst;
     wire [3:0] spine_rst;
     wire       ring_rst;
     wire       core_rst_ring;
@@ -75,6 +76,7 @@ module pvf_top (
         .clk_fwd_east      (clk_fwd_east),
         .sector_rst_n      (sector_rst_n),
         .sector_rst_ring_n (sector_rst_ring_n),
+        .sector_both_rst   (sector_both_rst),
         .spine_rst         (spine_rst),
         .ring_rst          (ring_rst),
         .core_rst_ring     (core_rst_ring),
@@ -300,6 +302,7 @@ module pvf_top (
         .ring_in     (ring_link[0]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[0]),
         .ring_out    (ring_link[1]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -328,6 +331,7 @@ module pvf_top (
         .ring_in     (ring_link[1]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[1]),
         .ring_out    (ring_link[2]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -356,6 +360,7 @@ module pvf_top (
         .ring_in     (ring_link[2]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[2]),
         .ring_out    (ring_link[3]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -384,6 +389,7 @@ module pvf_top (
         .ring_in     (ring_link[3]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[3]),
         .ring_out    (ring_link[4]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -412,6 +418,7 @@ module pvf_top (
         .ring_in     (ring_link[4]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[4]),
         .ring_out    (ring_link[5]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -440,6 +447,7 @@ module pvf_top (
         .ring_in     (ring_link[5]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[5]),
         .ring_out    (ring_link[6]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -468,6 +476,7 @@ module pvf_top (
         .ring_in     (ring_link[6]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[6]),
         .ring_out    (ring_link[7]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
@@ -496,6 +505,7 @@ module pvf_top (
         .ring_in     (ring_link[7]),
         .ring_shift  (ring_shift_int),
         .ring_update (ring_update_int),
+        .ring_both_rst (sector_both_rst[7]),
         .ring_out    (ring_link[8]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
