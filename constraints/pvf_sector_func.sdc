@@ -79,3 +79,10 @@ set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
 set_max_delay 924 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
+# The guard count is Gray coded and can step in every clk period, so a status
+# read is coherent only if its bits reach the first synchronizer stage less
+# than one period apart. Their data paths are held to half a period, which
+# leaves the other half for the spread of each clock over the eight
+# registers at either end.
+set_max_delay 462 -ignore_clock_latency -from [get_pins {u_ingress.guard_gray*/CLK}] -to [get_pins {u_ring.status_sync*stage_0*/D}]

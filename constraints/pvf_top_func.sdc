@@ -159,3 +159,10 @@ set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
 set_max_delay 924 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
+# The drop and spill counts are Gray coded and can step in every clk period,
+# so a status read is coherent only if their bits reach the first
+# synchronizer stage less than one period apart. Their data paths are held
+# to half a period, which leaves the other half for the spread of each clock
+# over the eight registers at either end.
+set_max_delay 462 -ignore_clock_latency -from [get_pins {u_track_router.drop_count*/CLK u_track_router.spill_count*/CLK}] -to [get_pins {u_top_ring.g_count_sync*stage_0*/D}]
