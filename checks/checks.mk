@@ -224,6 +224,7 @@ endif
 	  FLAT_TOP_SPEF=$(abspath $(call top_spef,$(FLAT_CORNER))) \
 	  FLAT_SECTOR_SPEF=$(abspath $(call sector_spef,$(FLAT_CORNER))) \
 	  FLAT_SDC=$(abspath $(FLAT_TOP_SDC)) CLOCK_TREE_BUILT=$(CHECK_TREE_BUILT) \
+	  FLAT_SOURCE_SDC=$(abspath $(TOP_SDC_$(FLAT_MODE))) FLAT_SECTOR_SDC=$(abspath $(SECTOR_SDC_$(FLAT_MODE))) \
 	  $(call layout,checks/flat_timing.tcl,$(CHECKS_DIR)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log)
 
 # ----------------------------------------------------------------------------
@@ -428,7 +429,7 @@ endef
 
 FAULT_NAMES := scan-enable scan-link x-source fast-clock halo-cell wire-over vdda-tie \
                lock-reader ir-missing ir-over utilization channel aspect slvt clock-slew ring-lag \
-               tree-offset spare-type spare-chained view-arc
+               tree-offset spare-type spare-chained view-arc gray-bound
 
 .PHONY: checks-faults $(addprefix fault-,$(FAULT_NAMES))
 checks-faults:
@@ -456,6 +457,10 @@ fault-x-source:
 fault-fast-clock:
 	$(call fault,fast-clock,$(FAULT) fast-clock $(TOP_FUNC_SDC) $(FAULTS)/fast-clock/pvf_top_func.sdc,\
 	  flat-timing TOP_SDC_func=$(FAULTS)/fast-clock/pvf_top_func.sdc CHECK_MODES=func FLAT_CORNERS=ss,^FAIL  func ss: setup slack)
+
+fault-gray-bound:
+	$(call fault,gray-bound,$(FAULT) gray-bound $(SECTOR_FUNC_SDC) $(FAULTS)/gray-bound/pvf_sector_func.sdc,\
+	  flat-timing SECTOR_SDC_func=$(FAULTS)/gray-bound/pvf_sector_func.sdc CHECK_MODES=func FLAT_CORNERS=ss,^FAIL  func ss: u_sector_0 Gray bound)
 
 fault-halo-cell:
 	$(call fault,halo-cell,$(FAULT) halo-cell $(CHECK_TOP_DEF) $(FAULTS)/halo-cell/pvf_top.def,\

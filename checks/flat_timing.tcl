@@ -6,7 +6,7 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set summary $::env(FLAT_SUMMARY)
 
-foreach variable {FLAT_TOP_NETLIST FLAT_SECTOR_NETLIST FLAT_TOP_SPEF FLAT_SECTOR_SPEF FLAT_SDC} {
+foreach variable {FLAT_TOP_NETLIST FLAT_SECTOR_NETLIST FLAT_TOP_SPEF FLAT_SECTOR_SPEF FLAT_SDC FLAT_SOURCE_SDC FLAT_SECTOR_SDC} {
     if {![file readable $::env($variable)]} {
         error "$variable: cannot read $::env($variable)"
     }
@@ -48,6 +48,50 @@ set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(FLAT_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+}
+
+# The partition's bounds between its own registers hold in every copy. The
+# top's are in its resolved constraints already and are only listed here.
+proc register_bounds {path} {
+    set bounds {}
+    set stream [open $path]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^set_max_delay.*get_pins} $line]} {
+            continue
+        }
+        if {![regexp {^set_max_delay (\S+) -ignore_clock_latency -from \[get_pins \{([^\}]+)\}\] -to \[get_pins \{([^\}]+)\}\]$} \
+                $line -> delay from to]} {
+            close $stream
+            error "$path: register bound not understood: $line"
+        }
+        lappend bounds [list $delay $from $to]
+    }
+    close $stream
+    return $bounds
+}
+
+proc prefixed_pins {prefix patterns} {
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat $prefix $pattern}]]
+    if {[llength $pins] == 0} {
+        error "no pin matches $prefix$patterns"
+    }
+    return $pins
+}
+
+set register_bounds {}
+foreach bound [register_bounds $::env(FLAT_SOURCE_SDC)] {
+    lassign $bound delay from to
+    lappend register_bounds [list top $delay [prefixed_pins "" $from] [prefixed_pins "" $to]]
+}
+foreach bound [register_bounds $::env(FLAT_SECTOR_SDC)] {
+    lassign $bound delay from to
+    foreach sector $sectors {
+        set prefix    "[get_full_name $sector]/"
+        set from_pins [prefixed_pins $prefix $from]
+        set to_pins   [prefixed_pins $prefix $to]
+        set_max_delay $delay -ignore_clock_latency -from $from_pins -to $to_pins
+        lappend register_bounds [list [get_full_name $sector] $delay $from_pins $to_pins]
+    }
 }
 
 read_spef $::env(FLAT_TOP_SPEF)
@@ -166,6 +210,46 @@ dict for {clock entries} $arrivals {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Register bounds
+# ----------------------------------------------------------------------------
+
+# Each bound holds the data paths of a Gray-coded count. The skew between its
+# bits at the first synchronizer stage is at most the longest data path with
+# setup, plus the spread of the launching clock over the Gray register and
+# of the capturing clock over the stage, and must stay under one clk period.
+proc arrival_spread {clock_pins} {
+    set late  {}
+    set early {}
+    foreach pin $clock_pins {
+        lappend late  [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    return [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+}
+
+set period       [get_property [get_clocks clk] period]
+set bound_lines  {}
+set bound_failed 0
+foreach bound $register_bounds {
+    lassign $bound owner delay from_pins to_pins
+    set paths [find_timing_paths -from $from_pins -to $to_pins -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        lappend bound_lines "FAIL  $mode $corner: $owner bound of $delay ps times no path"
+        set bound_failed 1
+        continue
+    }
+    set slack   [get_property [lindex $paths 0] slack]
+    set capture [lmap pin $to_pins {get_pins [regsub {/D$} [get_full_name $pin] /CLK]}]
+    set launch_spread  [arrival_spread $from_pins]
+    set capture_spread [arrival_spread $capture]
+    set skew [expr {$delay - $slack + $launch_spread + $capture_spread}]
+    set ok   [expr {$slack >= 0 && $skew < $period}]
+    set bound_failed [expr {$bound_failed || !$ok}]
+    lappend bound_lines [format "%s  %s %s: %s Gray bound %s ps, slack %.1f ps, clock spreads %.1f and %.1f ps, skew at most %.1f ps of %.1f" \
+        [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $owner $delay $slack $launch_spread $capture_spread $skew $period]
+}
+
 # The partitions' clock pins are seen here with their real loads, which the
 # top's abstract view does not give.
 source [file join [file dirname [info script]] clock_slew.tcl]
@@ -175,10 +259,10 @@ lassign [clock_tree_slew $slew_limit] tree_pins worst_slew worst_pin slew_over
 set out [open $summary w]
 puts $out [format "%-6s %-4s setup WNS %9.1f ps  TNS %11.1f ps  hold WNS %9.1f ps  TNS %11.1f ps" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-set failed $skew_failed
+set failed [expr {$skew_failed || $bound_failed}]
 puts $out [format "NOTE  %s %s: track inputs count from %s, worst hold from them %s ps" \
     $mode $corner $track_reference [expr {$track_hold eq "" ? "none" : $track_hold}]]
-foreach line $skew_lines {
+foreach line [concat $skew_lines $bound_lines] {
     puts $out $line
 }
 if {$slew_limit eq ""} {

@@ -288,6 +288,16 @@ def fast_clock(options):
     print("clk at 40 times the reference, 624 ps")
 
 
+def gray_bound(options):
+    text = read(options.sdc)
+    text, count = re.subn(r"^set_max_delay \S+( -ignore_clock_latency -from \[get_pins)",
+                          r"set_max_delay 10\1", text, flags=re.M)
+    if count == 0:
+        raise SystemExit("no register bound in the SDC")
+    write(options.out, text)
+    print(f"{count} register bound(s) tightened to 10 ps")
+
+
 def clock_slew(options):
     text = read(options.sdc)
     write(options.out, text + f"\nset_max_transition {options.limit} -clock_path [all_clocks]\n")
@@ -381,6 +391,11 @@ def main():
     command.add_argument("sdc")
     command.add_argument("out")
     command.set_defaults(function=fast_clock)
+
+    command = commands.add_parser("gray-bound")
+    command.add_argument("sdc")
+    command.add_argument("out")
+    command.set_defaults(function=gray_bound)
 
     command = commands.add_parser("clock-slew")
     command.add_argument("sdc")
