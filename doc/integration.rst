@@ -203,7 +203,11 @@ Ports                                        Dir  Functional reference          
 ``rst_n`` and ``rst_ring_n`` are asynchronous. The delay from each port to
 the first stage of its synchronizers is held within one period of the
 receiving clock (924 ps on ``clk``, 20 ns on ``clk_ring``, 10 ns in shift),
-and hold is not checked there. ``test_mode`` is static, and ``scan_en`` is
+and hold is not checked there. Inside the block, the data paths of the
+Gray-coded status counts into the ring domain are bounded by 462 ps in the
+functional constraints of both levels, and flat timing reports the skew
+between their bits (the Ushba-PVF block specification, section 4.1).
+``test_mode`` is static, and ``scan_en`` is
 static within each mode. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving
 every input, 10 fF on every ``res_*`` output and 4 fF on the other outputs.
 

@@ -253,6 +253,14 @@ its only reader. The delay from ``u_pll/lock`` to that first stage is bounded
 by one period of the capturing clock (924 ps for ``clk``, 20 ns for
 ``clk_ring``), and hold is not checked on it, as for the reset ports.
 
+The Gray-coded status counts (each partition's guard count, the top's drop
+and spill counts) can step in every ``clk`` period. A status read is
+coherent only if the bits of a count reach their first synchronizer stage
+less than one period apart, so the data path from each Gray register to
+that stage is bounded by half a period (462 ps). The other half is left for
+the spread of ``clk`` over the Gray register and of ``clk_ring`` over the
+stage. Every other path from ``clk`` to ``clk_ring`` is bounded by 20 ns.
+
 4.2 Resets
 ----------
 
