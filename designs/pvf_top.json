@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=both_resets",
       "+test=ring_reset",
-      "+test=update_reset"
+      "+test=update_reset",
+      "+test=ring_reset_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2006,6 +2006,106 @@ module pvf_tb;
     endtask
 
     // ========================================================================
+    // Run: ring_reset_held
+    // ========================================================================
+
+    // A ring reset alone that lands while the core reset is still held, by a
+    // relock or by the stretch after rst_n. The ports never overlap, so every
+    // update register keeps its set and every partition stays on the top's
+    // epoch. The events on the kept set and after the next accepted update
+    // show both.
+    task automatic run_ring_reset_held();
+        ring_t loaded;
+        ring_t relock;
+        real   release_time;
+        real   delay;
+
+        idle_noise = 1'b1;
+
+        // relock after a PLL settings change, rst_n high
+        $display("ring_reset_held: ring reset 60 ns after rst_n rises, lock low");
+        loaded = random_ring(random_state, 1);
+        bring_up(loaded, 1'b0);
+        held_events(2, 1'b1);
+        relock = loaded;
+        set_field(relock, PLL_DIV, 6, 26);
+        rst_n = 1'b0;
+        model_core_reset_begin();
+        ring_load(relock);
+        ring_update_pulse(UPDATE_REFUSED_RESET);
+        rst_n        = 1'b1;
+        release_time = $realtime;
+        wait_until(release_time + 60.0);
+        ring_reset(reset_ns);
+
+        // The core leaves reset after lock, which the model only bounds.
+        wait_until(lock_ready_time);
+        model_core_reset_release();
+        held_reset_tail();
+
+        // in the stretch after rst_n
+        assert_both_resets();
+        #(2.0 * reset_ns);
+        delay = 1.0 * random_range(10, 30);
+        $display("ring_reset_held: ring reset %0.0f ns after rst_n rises", delay);
+        bring_up(random_ring(random_state, 1), 1'b0);
+        held_events(2, 1'b1);
+        core_reset(reset_ns);
+        #(delay);
+        ring_reset(reset_ns);
+        held_reset_tail();
+
+        // early in the stretch, with the epoch back at 0
+        assert_both_resets();
+        #(2.0 * reset_ns);
+        delay = 1.0 * random_range(5, 12);
+        $display("ring_reset_held: ring reset %0.0f ns after rst_n rises, epoch 0", delay);
+        bring_up(random_ring(random_state, 1), 1'b0);
+        held_events(1, 1'b1);
+        clocks_of_clk(100);
+        ring_update_pulse(UPDATE_ACCEPTED);
+        clocks_of_clk(100);
+        held_events(1, 1'b0);
+        core_reset(reset_ns);
+        #(delay);
+        ring_reset(reset_ns);
+        held_reset_tail();
+    endtask
+
+    task automatic held_events(input int count, input bit epoch);
+        repeat (count)
+            void'(queue_uniform(300));
+        wait_queue();
+        wait_results(3000);
+        if (last_vertex_model[16] != epoch)
+            bench_error($sformatf("ring_reset_held: the events were meant to run in epoch %0d", epoch));
+    endtask
+
+    // Empty event and three events on the kept set, then a new set whose
+    // events must come out within 2,000 clocks of their trk_last. The new
+    // set keeps the PLL settings, so that only the coefficients change.
+    task automatic held_reset_tail();
+        ring_t later;
+        wait_core_ready();
+        void'(queue_lone_last());
+        void'(queue_idle(FRAME));
+        repeat (3)
+            void'(queue_uniform(300));
+        wait_queue();
+        wait_results(3000);
+
+        later = random_ring(random_state, 1);
+        set_field(later, PLL_DIV, 8, pll_model);
+        ring_load(later);
+        ring_update_pulse(UPDATE_ACCEPTED);
+        clocks_of_clk(100);
+        void'(queue_uniform(300));
+        void'(queue_uniform(100));
+        wait_queue();
+        wait_results(2000);
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -2059,18 +2159,19 @@ module pvf_tb;
         join_none
 
         case (test_name)
-            "workload":     run_workload();
-            "latency":      run_latency();
-            "cases":        run_cases();
-            "directed":     run_directed();
-            "burst":        run_burst();
-            "epoch":        run_epoch();
-            "bringup":      run_bringup();
-            "core_reset":   run_core_reset();
-            "both_resets":  run_both_resets();
-            "ring_reset":   run_ring_reset();
-            "update_reset": run_update_reset();
-            default:        error({"unknown run +test=", test_name});
+            "workload":        run_workload();
+            "latency":         run_latency();
+            "cases":           run_cases();
+            "directed":        run_directed();
+            "burst":           run_burst();
+            "epoch":           run_epoch();
+            "bringup":         run_bringup();
+            "core_reset":      run_core_reset();
+            "both_resets":     run_both_resets();
+            "ring_reset":      run_ring_reset();
+            "update_reset":    run_update_reset();
+            "ring_reset_held": run_ring_reset_held();
+            default:           error({"unknown run +test=", test_name});
         endcase
         finish_run();
     end
