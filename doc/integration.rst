@@ -233,8 +233,9 @@ section 4.2).
 ============== ======= ========================================== ===============================
 Reset          Minimum Returns to defaults                        After release
 ============== ======= ========================================== ===============================
-``rst_n``      100 ns  core, histogram memories (zero sweep)      core runs about 100 clocks
-                                                                  after ``rst_n`` rises
+``rst_n``      100 ns  core, histogram memories (zero sweep)      ports take words from the
+                                                                  102nd clock after the one in
+                                                                  which ``rst_n`` rises
 ``rst_ring_n`` 100 ns  ring shift registers, refused flags        ring takes ``ring_shift`` from
                                                                   the sixth ``clk_ring`` edge
 Both together  100 ns  also the update registers and the PLL      as for each alone
@@ -243,7 +244,9 @@ Both together  100 ns  also the update registers and the PLL      as for each al
 
 A counter on ``clk`` stretches every core reset to 96 clocks after the last
 clock in which ``rst_n`` or the lock flag was low, so a short loss of lock
-still completes the zero sweep. Ports ignore every word until the core runs.
+still completes the zero sweep. Ports ignore every word up to the 100th clock
+after the one in which ``rst_n`` rises, and take words from the 102nd (the
+101st depends on the synchronizer).
 ``clk_ring`` must run while ``rst_ring_n`` is low, since its 100 ns cover
 five ring clocks.
 
@@ -263,14 +266,17 @@ The loader brings the block up in the following order.
 #. Release ``rst_n``.
 #. Shift the coefficients through the whole ring (5,973 bits) and pulse
    ``ring_update``.
-#. Send one empty event (a lone ``trk_last``), then events, at most one in
-   each frame of 486 clocks.
+#. Send one empty event (a lone ``trk_last``) from the 102nd clock after the
+   one in which ``rst_n`` rose, then events, at most one in each frame of 486
+   clocks.
 
 The empty event is needed after every core reset, because the router
 discards words up to and including the first ``trk_last`` after the reset
-ends. The ring map and the rules for accepting an update are given in the
-Ushba-PVF interface and register map, sections 3.1 to 3.4. A coefficient
-update is taken only when the status shows every unit on the previous epoch.
+ends. An empty event sent before the 102nd clock may be ignored, and the
+router then discards the next event in its place. The ring map and the rules
+for accepting an update are given in the Ushba-PVF interface and register
+map, sections 3.1 to 3.4. A coefficient update is taken only when the status
+shows every unit on the previous epoch.
 An update sent earlier, or while the core is in reset, is refused and flagged
 in the top segment's status, and so is a PLL settings change while the core
 runs.

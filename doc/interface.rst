@@ -120,7 +120,8 @@ the following table.
 ========== ================ ===========================================================
 Bits       Field            Meaning
 ========== ================ ===========================================================
-[14:0]     ``event``        event number, 0 for the first event after a core reset, wraps
+[14:0]     ``event``        event number, 0 for the first event that the router takes
+                            after a core reset (the discarded words get no number), wraps
 [15]       ``found``        ``peak`` is at least the ring threshold ``peak_min``
 [16]       ``epoch``        coefficient epoch of the event
 [24:17]    ``bin``          winning histogram bin
@@ -166,7 +167,12 @@ Port                 Dir   Width  Use
 ==================== ===== ====== ===========================================
 ``clk``              in    1      core clock, muxed at the top
 ``clk_ring``         in    1      ring clock, muxed at the top
-``rst_n``            in    1      core reset, synchronous to ``clk``, active low
+``rst_n``            in    1      core reset, synchronous to ``clk``, active
+                                  low, of any length. A track sampled at the
+                                  ``clk`` edge that first samples ``rst_n``
+                                  high is ignored, and tracks are taken from
+                                  the next edge. ``hist_*`` and ``score_*``
+                                  stop within 16 clocks of ``rst_n`` falling.
 ``rst_ring_n``       in    1      ring reset, synchronous to ``clk_ring``, active low
 ``trk_valid``        in    1      feature word for this partition
 ``trk_last``         in    1      end of event, sent to every partition
@@ -182,8 +188,10 @@ Port                 Dir   Width  Use
 ``score_last``       out   1      end of the event's scores
 ``score_data``       out   18     score word
 ``ring_in``          in    1      ring data from the previous segment
-``ring_shift``       in    1      ring shift enable
-``ring_update``      in    1      accepted update, one ``clk_ring`` pulse
+``ring_shift``       in    1      ring shift enable, acts at the ``clk_ring``
+                                  edge that samples it
+``ring_update``      in    1      accepted update, one ``clk_ring`` pulse, acts
+                                  at the ``clk_ring`` edge that samples it
 ``ring_out``         out   1      ring data to the next segment
 ``test_mode``        in    1      test mode
 ``scan_en``          in    1      scan enable
@@ -254,7 +262,9 @@ The ring runs from ``ring_in`` through the top segment, then partitions 0 to
 7, to ``ring_out``. Each segment is a shift register on ``clk_ring``. While
 ``ring_shift`` is high every bit moves one place towards ``ring_out`` in
 each clock. While it is low the configuration bits hold and the status bits
-capture their sources in every clock.
+capture their sources in every clock. A status bit shows a change of its
+source within four ``clk_ring`` edges, and a read returns the status
+captured at the edge that samples ``ring_shift`` high.
 
 ``ring_in``, ``ring_shift`` and ``ring_update`` are registered once at the
 west pins, and the registered ``ring_shift`` and accepted update reach every
@@ -336,7 +346,8 @@ The top takes each ``ring_update`` pulse in the ring domain and decides as
 the following table gives. "Core in reset" is the core reset as seen in the
 ring domain. "Pending" means that the last accepted coefficient update has
 not yet been loaded by every unit, which the top takes as true until the
-result stream has ended an event of the new epoch.
+result stream has ended an event of the new epoch, or until a core reset,
+in which every unit loads.
 
 =================== ============ =========================== =============================
 Core in reset       Pending      Coefficients                PLL settings
@@ -346,9 +357,11 @@ no                  no           accepted, epoch toggles     refused if changed,
 no                  yes          refused, ``coef_refused``   refused if changed, ``pll_refused``
 =================== ============ =========================== =============================
 
-A refused flag is set by the refusal and cleared by the next accepted update
-of its kind or by a ring reset. ``spill_count``, ``drop_count`` and every
-partition's ``guard_count`` are cleared by the core reset. An accepted coefficient update reaches every
+A refused flag is set by the refusal. ``coef_refused`` is cleared by the next
+accepted coefficient update and ``pll_refused`` by the next PLL settings load
+(an update while the core is in reset), and both by a ring reset.
+``spill_count``, ``drop_count`` and every partition's ``guard_count`` are
+cleared by the core reset. An accepted coefficient update reaches every
 partition as one pulse on its ``ring_update`` port.
 
 4. Outcomes where requests meet
@@ -371,7 +384,10 @@ Score order within an event             Free. Every score appears exactly once.
 Vertex behind the previous event        The vertex beat and broadcast of event N+1 wait until the
                                         ``res_last`` beat of event N.
 Feature word over an unread word        The track is dropped, ``guard_count`` counts it, and the
-                                        word is not written. Other tracks are unaffected.
+                                        word is not written. Other tracks are unaffected. The
+                                        association engine fetches an event's first word once the
+                                        weight engine has finished that event, so the first track
+                                        written over that word is kept and counts as written.
 Sector full                             The track goes to the next partition, in index order with
                                         wrap, that holds fewer than 64 tracks of the event.
 All partitions full                     The track is dropped, ``drop`` is set in the vertex word and
@@ -379,8 +395,8 @@ All partitions full                     The track is dropped, ``drop`` is set in
 Ring update during core reset           Coefficients refused and flagged, PLL settings loaded.
 Ring update with a load pending         Refused and flagged.
 PLL settings change in traffic          Refused and flagged, the PLL keeps its settings.
-Ring reset alone                        Shift registers return to defaults, update registers, PLL
-                                        settings and the core keep their state.
+Ring reset alone                        Shift registers return to defaults. Update registers,
+                                        pending, PLL settings and the core keep their state.
 Core reset alone                        Events in flight are lost. Coefficients stay loaded. The
                                         router discards words up to and including the next
                                         ``trk_last``.

@@ -120,8 +120,13 @@ partitions' pins in shift. Each partition's registers lie within -20.5 to
 +16.8 ps at SS and -5.8 to +20.6 ps at FF of the spine registers that
 exchange data with it. The flow and the sign-off read the partition's 20
 worst hold ends at FF of each mode within 0.06 ps. The testbench measures
-486 clocks an event, 94 clocks to the vertex word and 300 clocks to the
-last result, and the case ``distance_limit`` passes at both levels.
+486 clocks an event, and the case ``distance_limit`` passes at both levels.
+
+The worst latencies, 96 clocks to the vertex word and 302 clocks to the last
+result (limits 100 and 370), come on the first event of a new coefficient
+epoch with 64 tracks of one partition, one every 3 clocks, on the RTL of
+release 1.4 (run L1, ``runs/latency_epoch.rst``). The testbench's latency run
+gives 94 and 300 clocks in run R9.
 
 4. Estimates
 ============

@@ -196,8 +196,14 @@ Association pipeline, score register, merge, east pins    12         12
 A stage that needs more clocks than the table must take them from another
 stage of the same path, not from the limit. The design is built with
 ``N_MAC`` = 12 (section 9). Its spine forms the vertex word one clock before
-the broadcast leaves, so the broadcast takes 4 clocks from the argmax, and
-the testbench's latency run measures 94 and 300 clocks on the RTL.
+the broadcast leaves, so the broadcast takes 4 clocks from the argmax.
+
+The first event of a new coefficient epoch takes up to two clocks more to
+the vertex word and three more to the last result than a later event of the
+same epoch, for the bank loads of the new epoch (96 and 302 clocks against
+94 and 299 at ``N_MAC`` = 12). The testbench's latency run measures 94 and
+300 clocks in run R9. Run L1 measures 96 and 302 on the first event of an
+epoch with 64 tracks of one partition, one every 3 clocks.
 
 3. Coefficient epochs
 =====================
@@ -279,9 +285,10 @@ The sweep takes 64 clocks. If a partition's reset is shorter, the sweep
 runs on after the release with ``hist_ready`` low, so the histogram is clean
 whatever the reset's length.
 
-The core leaves reset about 100 clocks after ``rst_n`` rises (the
-synchronizer, the stretch of 96 clocks and the distribution registers), and
-ports ignore every word until then.
+Ports ignore every word up to the 100th clock after the one in which
+``rst_n`` rises, and take words from the 102nd (the 101st depends on the
+synchronizer). These clocks cover the synchronizer, the stretch of 96 clocks
+and the distribution registers.
 
 A core reset alone drops the events in flight. The result stream stops
 within 16 clocks of the reset's start, and an event cut off there ends
@@ -290,9 +297,9 @@ to all 64 words of both histogram memories in parallel while its reset is
 held, and keeps ``hist_ready`` low until that ends. Partitions ignore tracks
 while in reset. After a core reset the router discards words up to and
 including the first ``trk_last`` after the reset has ended, so a partial
-event is never processed, and
-the source should follow a core reset with an empty event. Coefficients
-already loaded stay valid.
+event is never processed. The source should follow a core reset with an
+empty event, sent from the 102nd clock on. Coefficients already loaded stay
+valid.
 
 A ring reset alone returns the ring shift registers to their defaults and
 clears the refused flags. It ends within five ``clk_ring`` edges of
@@ -306,11 +313,11 @@ the core in reset), lock, core reset release, coefficients, then events.
 4.3 Modes
 ---------
 
-``func`` has ``test_mode`` 0 and ``scan_en`` 0. With ``test_mode`` 1 and
-``scan_en`` 0 the design works as in ``func``, with both core and ring
-logic on ``clk_scan``. ``shift`` has ``test_mode`` 1
-and ``scan_en`` 1, with every chain shifting at 100 MHz. In test mode the
-memory write enables are held off. Leaving shift requires both resets.
+``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1
+and ``scan_en`` 1, with every chain shifting at 100 MHz. With ``test_mode``
+1 and ``scan_en`` 0 the logic runs on ``clk_scan`` with the memory write
+enables held off, so histograms, vertices and scores are not valid. Leaving
+shift requires both resets.
 
 5. Partition budgets
 ====================
@@ -448,7 +455,8 @@ of its own. At the top, chain p (0 to 7) runs through the four chains of
 partition p, and chain 8 is the spine's. Lockup latches stand where a chain
 crosses from one clock tree to another, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test
-enable, and the memory write enables are held off in test mode.
+enable. The memory write enables are held off whenever ``test_mode`` is 1,
+whatever ``scan_en`` is (section 4.3).
 
 9. Size
 =======

@@ -91,3 +91,4 @@ R9,pvf_sector,signoff,842618c,96.12x71.82,+63.0,0,+3.07,0,0,2649,52.5,15754,rele
 R9,pvf_top,signoff,842618c,424.494x213.84,+47.8,0,+6.36,0,0,2662,,18691,release run of 1.4: SIGNOFF PASS; every own check passes; flat setup +47.4 hold +3.1 ps at FF; offsets -20.5 to +16.8 SS and -5.8 to +20.6 FF; 274 hold cells; IR 1.322% VDD 1.371% VSS; DEF 7fa39a13
 C43,pvf_top,signoff --only,842618c,424.494x213.84,+55.0,0,+6.07,,,,,,R9's flow with TOP_PLACE_SEED=2 (variant); slack electrical clocks pass; offsets -13.8 to +8.0 SS and -4.7 to +15.3 FF; 224 hold cells; flat hold shift FF -4.4 ps inside u_sector_4 (core reset into its clk_ring synchronizer)
 C44,pvf_top,cts,842618c,424.494x213.84,,,,,,,,,trial: repair_clock_nets at 50 um after the tree command; ring tree stage stopped with clk_ring lag -145.8 to 136.0 ps; dropped
+L1,pvf_top,bench,842618c,,,,,,,,,,first event of a coefficient epoch: the bench cases run on eight cases written to the build folder (64 tracks of one partition one every 3 clocks) with a probe printing the bench's latency queues; 95 and 301 clocks in partitions 0 1 4 5 and 96 and 302 in 2 3 6 7; later events 94 and 299; BENCH PASS; same figures on 96a4aff

@@ -39,8 +39,8 @@ the measured figures, each with its run (see `runs/`).
 | Partition offsets against the spine | +-40 ps at FF, +-60 ps at SS | -5.8 to +20.6 ps at FF, -20.5 to +16.8 ps at SS (second draw C43: -4.7 to +15.3 and -13.8 to +8.0) | R9, C43 |
 | Flag vetoed at the distance limit | flag 0 at d = 127 | bench case `distance_limit` passes | R9 |
 | Sustained event rate | 487 clocks per event | 486 | R9, bench `workload` |
-| Vertex word latency | 100 clocks | 94 | R9, bench `latency` |
-| Last result latency | 370 clocks | 300 | R9, bench `latency` |
+| Vertex word latency | 100 clocks | 96 on the first event of a new coefficient epoch, 64 tracks of one partition one every 3 clocks (bench `latency`: 94) | L1, R9 |
+| Last result latency | 370 clocks | 302 on that event (bench `latency`: 300) | L1, R9 |
 | Partition utilization | 52% | 52.5% routed | R9 |
 | Channels between partitions | 12 um | 10 um | R9 |
 | Die aspect ratio | about 2:1 | 424.5 x 213.8 um (1.99:1) | R9 |
