@@ -246,9 +246,13 @@ A counter on ``clk`` stretches every core reset to 96 clocks after the last
 clock in which ``rst_n`` or the lock flag was low, so a short loss of lock
 still completes the zero sweep. Ports ignore every word up to the 100th clock
 after the one in which ``rst_n`` rises, and take words from the 102nd (the
-101st depends on the synchronizer).
-``clk_ring`` must run while ``rst_ring_n`` is low, since its 100 ns cover
-five ring clocks.
+101st depends on the synchronizer). ``clk_ring`` must run while
+``rst_ring_n`` is low, since its 100 ns cover five ring clocks.
+
+The block decides both resets together once, at the top, from its two
+ports seen low at the same ``clk_ring`` edge, and that one decision returns
+every update register and the PLL settings to their defaults. An overlap
+shorter than 100 ns may be taken or missed, but by the whole block alike.
 
 6.2 Bring-up order
 ------------------
@@ -510,9 +514,9 @@ V1      Top Liberty views with their constraints read the     ``scan_out`` setup
         outputs of ``clk_ring`` farther than 5 ps from flat   SS and 5.5 ps at FF, ``ring_out`` hold
         timing                                                5.01 ps optimistic at SS
 C43     Flat hold in shift on the top's second placement      -4.4 ps at FF (R9's draw: +3.1 ps)
-        draw, inside a partition, from the core reset into
-        its ``clk_ring`` synchronizer, whose D pin shift does
-        not use
+        draw, inside a partition of release 1.4, from the
+        core reset into a ``clk_ring`` synchronizer, whose D
+        pin shift does not use
 R9      Track-input hold cells needed in shift alone, where   41 of the top's 274
         the scan enable deselects the D pins
 M7      Metal-only stage written for the partition only;      frozen and routing checks alone

@@ -192,6 +192,11 @@ Port                 Dir   Width  Use
                                   edge that samples it
 ``ring_update``      in    1      accepted update, one ``clk_ring`` pulse, acts
                                   at the ``clk_ring`` edge that samples it
+``ring_both_rst``    in    1      both resets together as the top decides them,
+                                  synchronous to ``clk_ring``, active high,
+                                  registered once. While the register is high
+                                  the update register returns to its defaults
+                                  (section 3.3).
 ``ring_out``         out   1      ring data to the next segment
 ``test_mode``        in    1      test mode
 ``scan_en``          in    1      scan enable

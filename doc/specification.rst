@@ -278,7 +278,9 @@ Reset          Minimum  Covers
 ``rst_n``      100 ns   synchronizer (3 clocks); the stretch covers the rest
 ``rst_ring_n`` 100 ns   synchronizer and distribution, 5 ring clocks
 Both together  100 ns   overlap needed to return the update registers and
-                        PLL settings to their defaults
+                        PLL settings to their defaults. A shorter overlap
+                        is taken or missed by the whole block alike, since
+                        the top decides it once.
 ============== ======== ====================================================
 
 The sweep takes 64 clocks. If a partition's reset is shorter, the sweep
@@ -303,9 +305,21 @@ valid.
 
 A ring reset alone returns the ring shift registers to their defaults and
 clears the refused flags. It ends within five ``clk_ring`` edges of
-``rst_ring_n`` rising, and the ring takes ``ring_shift`` from the sixth. The update registers, the PLL settings and the
-core are unaffected. Only both resets together return the update registers
-and the PLL settings to their defaults.
+``rst_ring_n`` rising, and the ring takes ``ring_shift`` from the sixth. The
+update registers, the PLL settings and the core are unaffected.
+
+Only both resets together return the update registers and the PLL settings
+to their defaults. The top's clocking unit decides this once for the whole
+block, when ``rst_ring_n`` and ``rst_n``, each synchronized on ``clk_ring``,
+are both seen low at the same ``clk_ring`` edge. The decision returns the
+top's update registers (``ring_epoch``, the kernel update register and the
+PLL settings) to their defaults, and the same decision, taken at the same
+edge from the same inputs, drives ``ring_both_rst`` of every partition. The
+partition registers ``ring_both_rst`` once on ``clk_ring``, and while that
+register is high its update register returns to the defaults (``wgt_b2`` =
+1, ``score_min`` = 128, every other field 0) and its update toggle to 0.
+Nothing else returns a partition's update register to its defaults, and a
+partition does not look at its own core reset in the ring domain.
 
 The bring-up order is ring reset release, PLL settings (``ring_update`` with
 the core in reset), lock, core reset release, coefficients, then events.
@@ -328,14 +342,15 @@ The budgets count from the mean clock arrival at the partition's registers
 and hold for every one of the eight positions, in R0 and in MX. They are
 given in the following table.
 
-=================================================== ========= ========= ===================
-Ports                                               Max       Min       Clock
-=================================================== ========= ========= ===================
-``trk_*``, ``hist_start``, ``vtx_*``, ``rst_n`` in  550 ps    60 ps     ``clk``
-``hist_*``, ``score_*`` out                         500 ps    0 ps      ``clk``
-``ring_*``, ``rst_ring_n``                          8 ns pin  0         ``clk_ring``
-``scan_in``, ``scan_out``                           3 ns pin  0         ``clk_scan`` (shift)
-=================================================== ========= ========= ===================
+======================================================== ========= ========= ===================
+Ports                                                    Max       Min       Clock
+======================================================== ========= ========= ===================
+``trk_*``, ``hist_start``, ``vtx_*``, ``rst_n`` in       550 ps    60 ps     ``clk``
+``hist_*``, ``score_*`` out                              500 ps    0 ps      ``clk``
+``ring_in``, ``ring_shift``, ``ring_update`` in          8 ns pin  0         ``clk_ring``
+``ring_both_rst``, ``rst_ring_n`` in, ``ring_out`` out   8 ns pin  0         ``clk_ring``
+``scan_in``, ``scan_out``                                3 ns pin  0         ``clk_scan`` (shift)
+======================================================== ========= ========= ===================
 
 An input leaves a spine register and reaches the partition pin within
 550 ps, which covers the register's clock-to-output delay and up to about
@@ -345,7 +360,9 @@ partition register and reaches the pin within 924 - 500 - 28 = 396 ps, and
 the spine has 500 ps from the pin to its first register, which takes the
 histogram and score streams straight into registers before any adder. The
 minimum of 60 ps is the fastest spine launch at FF, so the partition's hold
-repair does not rely on wire delay outside it.
+repair does not rely on wire delay outside it. ``ring_both_rst`` has the
+budget of the other ring inputs, because the top drives it from a
+``clk_ring`` register of its clocking unit, as it drives ``rst_ring_n``.
 
 The partition's clock tree targets an insertion delay of 180 ps at SS,
 130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings

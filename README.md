@@ -157,8 +157,9 @@ Open at release 1.4:
 - The second placement draw of the top (C43, seed 2) meets the offset
   windows and the hold-cell targets, and the top's sign-off hold, but flat
   timing fails hold in shift at FF by -4.4 ps inside `u_sector_4`,
-  from the core reset register to the first stage of its `clk_ring`
-  synchronizer. That D pin is not used in shift, and the partition's
+  from the core reset register to the first stage of a `clk_ring`
+  synchronizer of release 1.4's partition. That D pin is not used in
+  shift, and the partition's
   repair window of 80 ps for the ring lag leaves out the 5% derates on the
   top's two divergent clock branches. The release draw reads +3.1 ps of
   flat hold at FF (`runs/release_r9.rst`, section 6).
