@@ -237,8 +237,9 @@ section 4.2).
 ============== ======= ========================================== ===============================
 Reset          Minimum Returns to defaults                        After release
 ============== ======= ========================================== ===============================
-``rst_n``      100 ns  core, histogram memories (zero sweep)      core runs about 100 clocks
-                                                                  after ``rst_n`` rises
+``rst_n``      100 ns  core, histogram memories (zero sweep)      ports take words from the
+                                                                  102nd clock after the one in
+                                                                  which ``rst_n`` rises
 ``rst_ring_n`` 100 ns  ring shift registers, refused flags        ring takes ``ring_shift`` from
                                                                   the sixth ``clk_ring`` edge
 Both together  100 ns  also the update registers and the PLL      as for each alone
@@ -247,9 +248,15 @@ Both together  100 ns  also the update registers and the PLL      as for each al
 
 A counter on ``clk`` stretches every core reset to 96 clocks after the last
 clock in which ``rst_n`` or the lock flag was low, so a short loss of lock
-still completes the zero sweep. Ports ignore every word until the core runs.
-``clk_ring`` must run while ``rst_ring_n`` is low, since its 100 ns cover
-five ring clocks.
+still completes the zero sweep. Ports ignore every word up to the 100th clock
+after the one in which ``rst_n`` rises, and take words from the 102nd (the
+101st depends on the synchronizer). ``clk_ring`` must run while
+``rst_ring_n`` is low, since its 100 ns cover five ring clocks.
+
+The block decides both resets together once, at the top, from its two
+ports seen low at the same ``clk_ring`` edge, and that one decision returns
+every update register and the PLL settings to their defaults. An overlap
+shorter than 100 ns may be taken or missed, but by the whole block alike.
 
 6.2 Bring-up order
 ------------------
@@ -267,14 +274,17 @@ The loader brings the block up in the following order.
 #. Release ``rst_n``.
 #. Shift the coefficients through the whole ring (5,973 bits) and pulse
    ``ring_update``.
-#. Send one empty event (a lone ``trk_last``), then events, at most one in
-   each frame of 486 clocks.
+#. Send one empty event (a lone ``trk_last``) from the 102nd clock after the
+   one in which ``rst_n`` rose, then events, at most one in each frame of 486
+   clocks.
 
 The empty event is needed after every core reset, because the router
 discards words up to and including the first ``trk_last`` after the reset
-ends. The ring map and the rules for accepting an update are given in the
-Ushba-PVF interface and register map, sections 3.1 to 3.4. A coefficient
-update is taken only when the status shows every unit on the previous epoch.
+ends. An empty event sent before the 102nd clock may be ignored, and the
+router then discards the next event in its place. The ring map and the rules
+for accepting an update are given in the Ushba-PVF interface and register
+map, sections 3.1 to 3.4. A coefficient update is taken only when the status
+shows every unit on the previous epoch.
 An update sent earlier, or while the core is in reset, is refused and flagged
 in the top segment's status, and so is a PLL settings change while the core
 runs.
@@ -508,9 +518,9 @@ V1      Top Liberty views with their constraints read the     ``scan_out`` setup
         outputs of ``clk_ring`` farther than 5 ps from flat   SS and 5.5 ps at FF, ``ring_out`` hold
         timing                                                5.01 ps optimistic at SS
 C43     Flat hold in shift on the top's second placement      -4.4 ps at FF (R9's draw: +3.1 ps)
-        draw, inside a partition, from the core reset into
-        its ``clk_ring`` synchronizer, whose D pin shift does
-        not use
+        draw, inside a partition of release 1.4, from the
+        core reset into a ``clk_ring`` synchronizer, whose D
+        pin shift does not use
 R9      Track-input hold cells needed in shift alone, where   41 of the top's 274
         the scan enable deselects the D pins
 M7      Metal-only stage written for the partition only;      frozen and routing checks alone

@@ -196,8 +196,14 @@ Association pipeline, score register, merge, east pins    12         12
 A stage that needs more clocks than the table must take them from another
 stage of the same path, not from the limit. The design is built with
 ``N_MAC`` = 12 (section 9). Its spine forms the vertex word one clock before
-the broadcast leaves, so the broadcast takes 4 clocks from the argmax, and
-the testbench's latency run measures 94 and 300 clocks on the RTL.
+the broadcast leaves, so the broadcast takes 4 clocks from the argmax.
+
+The first event of a new coefficient epoch takes up to two clocks more to
+the vertex word and three more to the last result than a later event of the
+same epoch, for the bank loads of the new epoch (96 and 302 clocks against
+94 and 299 at ``N_MAC`` = 12). The testbench's latency run measures 94 and
+300 clocks in run R9. Run L1 measures 96 and 302 on the first event of an
+epoch with 64 tracks of one partition, one every 3 clocks.
 
 3. Coefficient epochs
 =====================
@@ -280,16 +286,19 @@ Reset          Minimum  Covers
 ``rst_n``      100 ns   synchronizer (3 clocks); the stretch covers the rest
 ``rst_ring_n`` 100 ns   synchronizer and distribution, 5 ring clocks
 Both together  100 ns   overlap needed to return the update registers and
-                        PLL settings to their defaults
+                        PLL settings to their defaults. A shorter overlap
+                        is taken or missed by the whole block alike, since
+                        the top decides it once.
 ============== ======== ====================================================
 
 The sweep takes 64 clocks. If a partition's reset is shorter, the sweep
 runs on after the release with ``hist_ready`` low, so the histogram is clean
 whatever the reset's length.
 
-The core leaves reset about 100 clocks after ``rst_n`` rises (the
-synchronizer, the stretch of 96 clocks and the distribution registers), and
-ports ignore every word until then.
+Ports ignore every word up to the 100th clock after the one in which
+``rst_n`` rises, and take words from the 102nd (the 101st depends on the
+synchronizer). These clocks cover the synchronizer, the stretch of 96 clocks
+and the distribution registers.
 
 A core reset alone drops the events in flight. The result stream stops
 within 16 clocks of the reset's start, and an event cut off there ends
@@ -298,15 +307,27 @@ to all 64 words of both histogram memories in parallel while its reset is
 held, and keeps ``hist_ready`` low until that ends. Partitions ignore tracks
 while in reset. After a core reset the router discards words up to and
 including the first ``trk_last`` after the reset has ended, so a partial
-event is never processed, and
-the source should follow a core reset with an empty event. Coefficients
-already loaded stay valid.
+event is never processed. The source should follow a core reset with an
+empty event, sent from the 102nd clock on. Coefficients already loaded stay
+valid.
 
 A ring reset alone returns the ring shift registers to their defaults and
 clears the refused flags. It ends within five ``clk_ring`` edges of
-``rst_ring_n`` rising, and the ring takes ``ring_shift`` from the sixth. The update registers, the PLL settings and the
-core are unaffected. Only both resets together return the update registers
-and the PLL settings to their defaults.
+``rst_ring_n`` rising, and the ring takes ``ring_shift`` from the sixth. The
+update registers, the PLL settings and the core are unaffected.
+
+Only both resets together return the update registers and the PLL settings
+to their defaults. The top's clocking unit decides this once for the whole
+block, when ``rst_ring_n`` and ``rst_n``, each synchronized on ``clk_ring``,
+are both seen low at the same ``clk_ring`` edge. The decision returns the
+top's update registers (``ring_epoch``, the kernel update register and the
+PLL settings) to their defaults, and the same decision, taken at the same
+edge from the same inputs, drives ``ring_both_rst`` of every partition. The
+partition registers ``ring_both_rst`` once on ``clk_ring``, and while that
+register is high its update register returns to the defaults (``wgt_b2`` =
+1, ``score_min`` = 128, every other field 0) and its update toggle to 0.
+Nothing else returns a partition's update register to its defaults, and a
+partition does not look at its own core reset in the ring domain.
 
 The bring-up order is ring reset release, PLL settings (``ring_update`` with
 the core in reset), lock, core reset release, coefficients, then events.
@@ -314,11 +335,11 @@ the core in reset), lock, core reset release, coefficients, then events.
 4.3 Modes
 ---------
 
-``func`` has ``test_mode`` 0 and ``scan_en`` 0. With ``test_mode`` 1 and
-``scan_en`` 0 the design works as in ``func``, with both core and ring
-logic on ``clk_scan``. ``shift`` has ``test_mode`` 1
-and ``scan_en`` 1, with every chain shifting at 100 MHz. In test mode the
-memory write enables are held off. Leaving shift requires both resets.
+``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1
+and ``scan_en`` 1, with every chain shifting at 100 MHz. With ``test_mode``
+1 and ``scan_en`` 0 the logic runs on ``clk_scan`` with the memory write
+enables held off, so histograms, vertices and scores are not valid. Leaving
+shift requires both resets.
 
 5. Partition budgets
 ====================
@@ -329,14 +350,15 @@ The budgets count from the mean clock arrival at the partition's registers
 and hold for every one of the eight positions, in R0 and in MX. They are
 given in the following table.
 
-=================================================== ========= ========= ===================
-Ports                                               Max       Min       Clock
-=================================================== ========= ========= ===================
-``trk_*``, ``hist_start``, ``vtx_*``, ``rst_n`` in  550 ps    60 ps     ``clk``
-``hist_*``, ``score_*`` out                         500 ps    0 ps      ``clk``
-``ring_*``, ``rst_ring_n``                          8 ns pin  0         ``clk_ring``
-``scan_in``, ``scan_out``                           3 ns pin  0         ``clk_scan`` (shift)
-=================================================== ========= ========= ===================
+======================================================== ========= ========= ===================
+Ports                                                    Max       Min       Clock
+======================================================== ========= ========= ===================
+``trk_*``, ``hist_start``, ``vtx_*``, ``rst_n`` in       550 ps    60 ps     ``clk``
+``hist_*``, ``score_*`` out                              500 ps    0 ps      ``clk``
+``ring_in``, ``ring_shift``, ``ring_update`` in          8 ns pin  0         ``clk_ring``
+``ring_both_rst``, ``rst_ring_n`` in, ``ring_out`` out   8 ns pin  0         ``clk_ring``
+``scan_in``, ``scan_out``                                3 ns pin  0         ``clk_scan`` (shift)
+======================================================== ========= ========= ===================
 
 An input leaves a spine register and reaches the partition pin within
 550 ps, which covers the register's clock-to-output delay and up to about
@@ -346,7 +368,9 @@ partition register and reaches the pin within 924 - 500 - 28 = 396 ps, and
 the spine has 500 ps from the pin to its first register, which takes the
 histogram and score streams straight into registers before any adder. The
 minimum of 60 ps is the fastest spine launch at FF, so the partition's hold
-repair does not rely on wire delay outside it.
+repair does not rely on wire delay outside it. ``ring_both_rst`` has the
+budget of the other ring inputs, because the top drives it from a
+``clk_ring`` register of its clocking unit, as it drives ``rst_ring_n``.
 
 The partition's clock tree targets an insertion delay of 180 ps at SS,
 130 ps at TT and 100 ps at FF from its ``clk`` pin. The top's tree brings
@@ -456,7 +480,8 @@ of its own. At the top, chain p (0 to 7) runs through the four chains of
 partition p, and chain 8 is the spine's. Lockup latches stand where a chain
 crosses from one clock tree to another, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test
-enable, and the memory write enables are held off in test mode.
+enable. The memory write enables are held off whenever ``test_mode`` is 1,
+whatever ``scan_en`` is (section 4.3).
 
 9. Size
 =======
