@@ -79,7 +79,7 @@ B13,pvf_sector,signoff --only,96921b2,96.12x71.82,+63.0,0,+3.07,0,,2649,52.5,157
 B14,pvf_sector,signoff --only,96921b2,96.12x71.82,+67.7,0,+2.34,0,,2654,52.6,15820,B12's routed layout (release 1.3) through B13's ECO stage: read +0.0 ps at FF (old reading +2.5 ps) and added 2 delay cells on feature memory write data; 83 hold cells (81 + 2); hold gap 0.06 ps; slack parasitics corners electrical clocks placement routing pass
 E1,pvf_sector,equivalence,eb6ad97,,,,,,,,,14401,make equivalence-release against release 1.3.1's reference (patched RTL synthesized at 6b232e0 in its own checkout): equivalent (exit 0) in 2.4 s; the two synthesized netlists are equal byte for byte; planted fault (gate _21022_ after the veto's last stage AO32x1 to AOI32xp33) seen (exit 1); release 1.3's unpatched netlist fails on limit_pipe[6:1]
 M7,pvf_sector,metal eco,399a263,96.12x71.82,,,,,0,,,,trial patch written by query on release 1.4's baseline partition (8a067ac; 8_final.def f9167a84...): island 08 with clknet_leaf_29_clk and load _25740_/A; 20 nets rerouted; cells added 2 (tie spares) removed 0 resized 0 moved 0; frozen and routing PASS; timing not run
-V1,pvf_top,views,5e13438,424.494x213.84,,,,,,,,,release 1.4 base rebuilt (DEF equal to the baseline); hand-off constraints per corner; top views against flat timing: clk ports within 3.4 ps at SS and FF; clk_ring outputs up to 7.1 ps apart at SS, over the 5 ps window; a second checkout reuses the build with no stage redone
+V1,pvf_top,views,5e13438,424.494x213.84,,,,,,,,,release 1.4 base rebuilt (DEF equal to the baseline); hand-off constraints per corner; top views against flat timing: clk ports within 3.4 ps at SS and FF; clk_ring outputs up to 7.1 ps apart at SS (over the 5 ps window); a second checkout reuses the build with no stage redone
 C40,pvf_top,signoff --only,8a067ac,424.494x213.84,+51.7,0,+4.84,,,2643,,18577,release 1.4 baseline top (unchanged flow) whose ECO stage and final SPEF took the router's extraction (9.7% more net capacitance than the sign-off's); ECO read -12.5 ps at FF and added 40 cells; 287 hold cells at FF; make hold-gap-top FAIL 1.13 ps in func and 5.12 ps in shift (15 of 44 ends); figures from the slack check of the baseline build's whole sign-off run
 C41,pvf_top,signoff --only,3d4b0f3,424.494x213.84,+51.7,0,+4.84,,,2643,,18576,C40's routed layout through the ECO stage and final SPEF on the sign-off's extraction (extract.tcl; equal to the sign-off's file) with a 1.5 ps margin and two rounds; ECO read -11.2 ps at FF and added 39 cells; round 2 repaired nothing; 286 hold cells at FF; hold-gap-top 0.08 ps on 40 ends and FAIL 2.21 ps on 2 ring synchronizers behind the OA222x2 clock mux (placement tool's timer); slack parasitics corners electrical pass
 C34,pvf_top,final,pre-3d97c50,424.494x213.84,+55.8,0,+2.5,,,2662,,18820,trial on release 1.3's partition: 50 um bound on tree wire; ring lag 59.7 to 76.9 ps at SS over the check's 75; offsets -18.9 to +8.8 ps; 334 hold cells with 63 from partition outputs and none needed; flat hold at FF
