@@ -56,7 +56,7 @@ proc register_bounds {path} {
     set bounds {}
     set stream [open $path]
     foreach line [split [read $stream] \n] {
-        if {![regexp {^set_max_delay.*get_pins} $line]} {
+        if {![regexp {^set_max_delay.*-from \[get_pins} $line]} {
             continue
         }
         if {![regexp {^set_max_delay (\S+) -ignore_clock_latency -from \[get_pins \{([^\}]+)\}\] -to \[get_pins \{([^\}]+)\}\]$} \

@@ -383,3 +383,48 @@ given in the following table.
        that the two readings may differ.
      - ``make hold-gap-sector`` (runs B13 and B14,
        ``runs/sector_backend.rst``, section 3)
+
+5. Release 1.5
+==============
+
+Release 1.5 mends two faults of release 1.4 that touch the RTL and the
+constraints. The failing cases, their fixes and the run or test that
+covers each are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 20
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - S
+     - Each partition decided both resets on its own, from its ring reset
+       and its stretched core reset seen on ``clk_ring``. A ring reset alone
+       while the core reset was still held, in a relock or in the 96-clock
+       stretch after ``rst_n``, returned every partition's update register
+       to its defaults and its update toggle to 0 while the top kept
+       ``ring_epoch``. The banks then loaded the defaults, and after the
+       next accepted update the weight engines waited for an epoch that
+       never came.
+     - The top decides both resets once, from its two ports, and carries
+       the decision to every partition on ``ring_both_rst``, which the
+       partition registers once (specification, section 4.2). The
+       partition's own synchronizer of its core reset on ``clk_ring`` is
+       removed.
+     - bench run ``ring_reset_held``, which fails on release 1.4's RTL
+       (``runs/release_r10.rst``, section 3)
+   * - C2
+     -
+     - The Gray-coded guard, drop and spill counts crossed to ``clk_ring``
+       under the 20 ns bound of every ``clk`` to ``clk_ring`` path, while
+       each can step in every ``clk`` period, so a status read could return
+       a count that never existed.
+     - The data paths from each Gray register to its first synchronizer
+       stage are bounded by half a ``clk`` period in the functional
+       constraints of both levels (specification, section 4.1).
+     - sign-off ``slack`` at both levels; own check ``flat-timing``, which
+       also bounds the skew between the bits (fault ``gray-bound``)
