@@ -228,10 +228,10 @@ proc arrival_spread {clock_pins} {
     return [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
 }
 
-set period       [get_property [get_clocks clk] period]
 set bound_lines  {}
 set bound_failed 0
 foreach bound $register_bounds {
+    set period [get_property [get_clocks clk] period]
     lassign $bound owner delay from_pins to_pins
     set paths [find_timing_paths -from $from_pins -to $to_pins -path_delay max -group_path_count 1]
     if {[llength $paths] == 0} {
