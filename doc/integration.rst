@@ -18,10 +18,10 @@ Tracks enter on the west edge and results leave on the east edge. The
 configuration ring runs on a clock of its own, and scan shift bypasses the
 PLL.
 
-Both levels are signed off in run R9, the release run of release 1.4,
+Both levels are signed off in run R10, the release run of release 1.5,
 which rebuilt the layouts of the release's working build exactly, so
 figures measured on that build hold for the release. The hand-off views
-are built from R9, whose figures are given in the README and the release
+are built from R10, whose figures are given in the README and the release
 note.
 Every
 other figure in these notes names the run that made it. Function, clocks
@@ -51,7 +51,7 @@ Instances                        Cell       Origin (um)                    Orien
 The partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
 only supplies. The PLL has a 5 um placement halo, and routing blockages on
 M1 to M6 cover it and its halo from (187.256, 86.800) to (237.256, 126.800).
-The PLL keep-out check passes on the layout of run R9. The top's LEF blocks M1 to
+The PLL keep-out check passes on the layout of run R10. The top's LEF blocks M1 to
 M9 over the whole die except the opening above ``clk_ref`` (section 4.2), so
 the chip routes nothing across the block.
 
@@ -110,9 +110,9 @@ pin shape of its net.
 
 The static IR-drop limit of 3% on ``VDD`` and ``VSS`` is divided as 1% inside
 a partition and 2% at the top, and ``VDDA`` has 2% at the top (the Ushba-PVF
-block specification, section 7). Run R9 gives 0.417% on ``VDD`` and 0.395%
-on ``VSS`` in the partition, and 1.322% on ``VDD``, 1.371% on ``VSS``
-and 0.260% on ``VDDA`` at the top, and 1.739% and 1.766% of 3% for
+block specification, section 7). Run R10 gives 0.417% on ``VDD`` and 0.928%
+on ``VSS`` in the partition, and 1.320% on ``VDD``, 1.369% on ``VSS``
+and 0.260% on ``VDDA`` at the top, and 1.737% and 2.297% of 3% for
 the two levels summed. The worst nodes are the partitions ``u_sector_4``
 (``VDD``) and ``u_sector_7`` (``VSS``), whose current the sign-off draws at
 their centres.
@@ -177,7 +177,7 @@ tree beside the track and result port registers. The link receiver launches
 they run whenever ``clk`` runs. The track and result budgets of section 5 are
 timed both against the mean ``clk`` arrival at the port registers and against
 the forwarded clock at its pin, so they hold for the chip against the
-forwarded clocks. Run R9 passes both in both modes.
+forwarded clocks. Run R10 passes both in both modes.
 
 5. Port budgets
 ===============
@@ -400,8 +400,8 @@ the place of the PLL's. The partition's own stream leaves the register-file
 cells empty. Both streams use a database unit of 0.25 nm. The partition's
 LEF blocks M1 to M6 over its outline and allows MX. Its Liberty views carry
 the scan input arcs, so the top can time its way to the partitions in shift,
-and they carry the routed tree's insertion delay (155, 113 and 90 ps at SS,
-TT and FF in run R9).
+and they carry the routed tree's insertion delay (159, 116 and 94 ps at SS,
+TT and FF in run R10).
 
 The other parts of the hand-off are given in the following table.
 
@@ -435,10 +435,9 @@ Path                                  Contents
 
 ``LEVEL/LEVEL_scan_chains.json`` gives each chain's flops in shift order
 with the polarity at each SI, traced through the level's netlists, and the
-``.txt`` beside it is the trace's summary. It is new in release 1.4, whose
-six registers of the distance limit (specification, section 2.4) are
-stitched by the flow like every other register, so the chain lengths and
-polarities of releases 1.3 and 1.3.1 no longer hold.
+``.txt`` beside it is the trace's summary. The flow stitches every
+register, so the chains follow each release's netlists, and those of an
+earlier release do not hold for release 1.5.
 
 8. Spare cells and fill
 =======================
@@ -501,36 +500,34 @@ IR sources         the sign-off draws each partition's current at   top IR drop
                    its centre
 ================== ================================================ ===============================
 
-Run R9 gives 212.4 mW at TT for the block and 25.5 mW for a partition, of
+Run R10 gives 212.3 mW at TT for the block and 25.5 mW for a partition, of
 which 23.8 mW is the memories' typical-only figure.
 
 10. Known weaknesses
 ====================
 
 The block meets its targets with the weaknesses given in the following
-table. All but the Liberty views are described in the run records under
-``runs/``.
+table. Each is described in the run records under ``runs/``.
 
 ======= ===================================================== ==========================================
 Run     Weakness                                              Figure
 ======= ===================================================== ==========================================
-V1      Top Liberty views with their constraints read the     ``scan_out`` setup 7.1 ps pessimistic at
-        outputs of ``clk_ring`` farther than 5 ps from flat   SS and 5.5 ps at FF, ``ring_out`` hold
-        timing                                                5.01 ps optimistic at SS
-C43     Flat hold in shift on the top's second placement      -4.4 ps at FF (R9's draw: +3.1 ps)
-        draw, inside a partition of release 1.4, from the
-        core reset into a ``clk_ring`` synchronizer, whose D
-        pin shift does not use
-R9      Track-input hold cells needed in shift alone, where   41 of the top's 274
+R10     Top Liberty views with their constraints read the     ``scan_out`` setup 5.95 ps pessimistic at
+        outputs of ``clk_ring`` farther than 5 ps from flat   SS, every other port within 5 ps at SS
+        timing                                                and FF
+C45     The top's Gray bound is the worst setup path at SS    +18.7 ps (R10's draw: +87.3 ps)
+        on the second placement draw
+R10     Partition drop on ``VSS`` at an M1 rail end beside a  0.928% of the 1% allowed
+        memory, where its clock buffer sits
+R10     Track-input hold cells needed in shift alone, where   11 of the top's 225
         the scan enable deselects the D pins
-M7      Metal-only stage written for the partition only;      frozen and routing checks alone
+M8      Metal-only stage written for the partition only;      frozen and routing checks alone
         its trial ran the frozen and routing checks
 C20     ``ring_out`` in shift read from different reference   +117.7 ps at SS and +60.5 ps at FF between
         registers by the flow and the sign-off                the readings, 1.5 ns of slack or more
-R9      DRC deck run on a sample of windows in each draw      190 of 946 windows at the top, 36 of 80
-                                                              in the partition, seeds 11 and 23 as
-                                                              well at each level
-R9      Sign-off rtl check rests some compare points on       542 of 8,922 at the top, 370 of 12,692
+R10     DRC deck run on a sample of windows in each draw      seeds 11 and 23 as well as the default
+                                                              draw at each level
+R10     Sign-off rtl check rests some compare points on       286 of 8,954 at the top, 370 of 12,689
         random cycles                                         in the partition
 ======= ===================================================== ==========================================
 

@@ -503,20 +503,18 @@ Die, placed (8 partitions)      about 117,000 about 140,000  207,000
 Both totals lie far below the plan, because a partition needs about 14,400
 cells against the 24,000 estimated. ``N_MAC`` = 12 (14 association
 multipliers) is nearer the planned total and is the design's setting. No
-logic is added to reach a size. The partition holds 4,057 flip-flops from
-release 1.4 (4,051 before the distance limit's six stages), of which 1,490
-are on ``clk_ring`` (the ring segment and its update register).
+logic is added to reach a size. The partition holds 4,056 flip-flops, of
+which 1,489 are on ``clk_ring`` (the ring segment and its update register).
 
 10. RTL freeze
 ==============
 
-The RTL was frozen at the state of commit 3ffc728 for releases 1.1 to 1.3,
-and opened once for release 1.4, to take the distance limit on the flag
-(section 2.4) that release 1.3.1 made in metal. Nothing else in the RTL
-changed. The back-end runs of both levels called for no further change,
-and the testbench covers every line and
-branch of it. A later change needs a reason from a report, a review or a
-failing test. The outlines at the freeze are given in the following table.
+The RTL was frozen at the state of commit 3ffc728 for releases 1.1 to 1.3.
+It was opened for release 1.4, to take the distance limit on the flag
+(section 2.4) that release 1.3.1 made in metal, and for release 1.5, to
+decide both resets once at the top (section 4.2). Nothing else in the RTL
+changed. The testbench covers every line and branch of it. A later change
+needs a reason from a report, a review or a failing test. The outlines at the freeze are given in the following table.
 
 =========== ================= ============= ========================================
 Outline     Width x height    Area          Basis

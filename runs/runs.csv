@@ -92,3 +92,8 @@ R9,pvf_top,signoff,842618c,424.494x213.84,+47.8,0,+6.36,0,0,2662,,18691,release 
 C43,pvf_top,signoff --only,842618c,424.494x213.84,+55.0,0,+6.07,,,,,,R9's flow with TOP_PLACE_SEED=2 (variant); slack electrical clocks pass; offsets -13.8 to +8.0 SS and -4.7 to +15.3 FF; 224 hold cells; flat hold shift FF -4.4 ps inside u_sector_4 (core reset into its clk_ring synchronizer)
 C44,pvf_top,cts,842618c,424.494x213.84,,,,,,,,,trial: repair_clock_nets at 50 um after the tree command; ring tree stage stopped with clk_ring lag -145.8 to 136.0 ps; dropped
 L1,pvf_top,bench,842618c,,,,,,,,,,first event of a coefficient epoch: the bench cases run on eight cases written to the build folder (64 tracks of one partition one every 3 clocks) with a probe printing the bench's latency queues; 95 and 301 clocks in partitions 0 1 4 5 and 96 and 302 in 2 3 6 7; later events 94 and 299; BENCH PASS; same figures on 96a4aff
+T1,pvf_top,bench,b48ab78,,,,,,,,,,bench run ring_reset_held (ring reset alone during a relock and inside the stretch after rst_n): fails on the RTL of f4e6b75 (16 of 17 bench items; time-out with 3 events still expected after 3000 clocks; vertex and score mismatches after the next update); passes on 96a4aff with seeds 1 to 12 and +ring_ns=20
+R10,pvf_sector,signoff,6787ba2,96.12x71.82,+67.7,0,+4.67,0,0,2644,52.4,15784,release run of 1.5: make signoff --record from a clean checkout; SIGNOFF PASS (lock not applicable: no lock folder beside the checkout); release bars PASS 29; 79 hold cells; Gray bound slack +109.5 ps at SS; flow and sign-off 41 worst hold ends at FF within 0.05 ps; IR VSS 0.928%; DEF 5a5fc747
+R10,pvf_top,signoff,6787ba2,424.494x213.84,+45.0,0,+3.97,0,0,2674,,18796,release run of 1.5: SIGNOFF PASS; every own check passes; flat setup +43.9 hold +3.9 ps at FF; Gray bound slack +87.3 ps and skew at most 566.2 ps at SS; offsets -23.0 to +2.2 SS and -1.7 to +11.2 FF; 225 hold cells; view-timing scan_out 5.95 ps at SS; hold-gap-top 17 ends up to 3.74 ps; DEF fef8d54d
+C45,pvf_top,signoff --only,6787ba2,424.494x213.84,+18.7,0,+4.64,,,,,,R10's flow with TOP_PLACE_SEED=2 on R10's partition: slack electrical clocks pass; worst setup the top's Gray bound (drop_count[4]); flat setup +18.7 hold +4.6 ps; offsets -29.3 to +4.5 SS and -2.4 to +13.5 FF; 302 hold cells; ir-levels not applicable (no whole top sign-off); DEF 6b9e047e
+M8,pvf_sector,metal eco,3fa3121,96.12x71.82,,,,,0,,,,trial patch written by query on release 1.5's partition (DEF 5a5fc747 as R10): 13 spares used; router 0 violations; frozen 3 of 3 and routing 6 of 6 PASS; timing not run

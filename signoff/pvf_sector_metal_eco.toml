@@ -128,12 +128,6 @@ reason = "the scan stitch puts a lockup latch where a chain passes between the c
 # Crossings
 # ----------------------------------------------------------------------------
 
-# core reset into the ring domain
-[[crossing]]
-scheme = "reset"
-from   = ["rst"]
-reason = "the registered core reset is synchronized on clk_ring so that both resets together can be recognized"
-
 # status and update toggle, one synchronizer each
 [[crossing]]
 scheme = "synchroniser"
