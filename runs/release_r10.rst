@@ -263,16 +263,16 @@ with seeds 11 and 23 ran with ``signoff run ... --only drc --seed N``, each
 with its own ``--out``, on R10's layouts. The results are given in the
 following table.
 
-=============== ======= =============== ===============
-Configuration   Seed    Judged markers  Stock markers
-=============== ======= =============== ===============
-pvf_sector      default 0               13,463
-pvf_sector      11      0               13,553
-pvf_sector      23      DRC_S23
-pvf_top         default 0               268,673
-pvf_top         11      DRC_T11
-pvf_top         23      DRC_T23
-=============== ======= =============== ===============
+=============== ======= ================= =============== ===============
+Configuration   Seed    Windows           Judged markers  Stock markers
+=============== ======= ================= =============== ===============
+pvf_sector      default 36 of 80          0               13,463
+pvf_sector      11      36 of 80          0               13,553
+pvf_sector      23      36 of 80          0               14,023
+pvf_top         default 190 of 946        0               268,673
+pvf_top         11      190 of 946        0               265,786
+pvf_top         23      190 of 946        0               268,695
+=============== ======= ================= =============== ===============
 
 8. Metal-only trial on the new partition
 ========================================
@@ -292,7 +292,8 @@ The metal-only stage and its configuration therefore still serve release
 beside the record run. It passed in 630 s. The steps took 12 s
 (``check-model``), 315 s (``function-top``), 200 s (``function-sector``),
 18 s (``ci-flow``), 39 s (``early-sector``), 11 s (``abstract-sector``)
-and 35 s (``early-top``).
+and 35 s (``early-top``). It passed again in 658 s on a clean clone of
+commit 0b7cfbf, which adds R10's records.
 
 10. Not run or not met
 ======================
